@@ -1,0 +1,330 @@
+emei-ifec interface
+===================
+
+This is what is seen at the ports and registers of both levels. The data
+format, the locks, the decoder and the reset rules are in the specification.
+
+Top level ports
+---------------
+
+Lane ``i`` runs from 0 to 7. Input budgets count from the mean clock arrival at
+the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Edge
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - 
+     - north
+   * - ``clk_cfg``
+     - in
+     - 1
+     - clk_core / 2
+     - 
+     - north
+   * - ``clk_hrx[7:0]``, ``clk_htx[7:0]``
+     - in
+     - 8
+     - 
+     - 
+     - west, at lane i
+   * - ``clk_lrx[7:0]``
+     - in
+     - 8
+     - 
+     - 
+     - east, at lane i
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - in
+     - 1
+     - asynchronous
+     - 
+     - north
+   * - ``rst_hrx_n[7:0]``, ``rst_htx_n[7:0]``
+     - in
+     - 8
+     - asynchronous
+     - 
+     - west, at lane i
+   * - ``rst_lrx_n[7:0]``
+     - in
+     - 8
+     - asynchronous
+     - 
+     - east, at lane i
+   * - ``hrx<i>_data``, ``hrx<i>_valid``
+     - in
+     - 200, 1
+     - clk_hrx[i]
+     - 380 ps input delay
+     - west
+   * - ``htx<i>_data``, ``htx<i>_valid``
+     - out
+     - 200, 1
+     - clk_htx[i]
+     - 380 ps output delay
+     - west
+   * - ``ltx<i>_data``
+     - out
+     - 200
+     - clk_core
+     - 400 ps output delay
+     - east
+   * - ``lrx<i>_data``, ``lrx<i>_flag``
+     - in
+     - 200, 100
+     - clk_lrx[i]
+     - 360 ps input delay
+     - east
+   * - ``s_axi_*``
+     - 
+     - 
+     - clk_cfg
+     - 950 ps in and out
+     - north
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 195, 195
+     - test clock (shift)
+     - 
+     - north
+
+The AXI4-Lite port has a 12-bit byte address and 32-bit data:
+``s_axi_awaddr[11:0]``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``,
+``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[11:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``,
+``s_axi_rready``. The protection signals are not used and have no ports.
+
+Scan chains 0 to 191 are the lanes' (lane ``i`` holds chains ``24i`` to
+``24i+23``) and chains 192 to 194 are the top's own.
+
+Host and line data ports
+------------------------
+
+* ``hrx<i>_data`` is captured on every clk_hrx[i] edge at which
+  ``hrx<i>_valid`` is high and the TX FIFO write side is running. The host is
+  expected to keep ``hrx<i>_valid`` high; a gap of one word makes the TX FIFO
+  underflow.
+* ``ltx<i>_data`` carries one line word on every clk_core cycle.
+* ``lrx<i>_data`` and ``lrx<i>_flag`` are captured on every clk_lrx[i] edge.
+  There is no valid signal; the line delivers a word every cycle.
+* ``htx<i>_data`` carries a host word on every clk_htx[i] cycle at which
+  ``htx<i>_valid`` is high, and zeros otherwise. Once the RX FIFO has started,
+  ``htx<i>_valid`` stays high until a flush.
+
+Lane partition ports
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+   * - ``clk_core``, ``clk_hrx``, ``clk_lrx``, ``clk_htx``
+     - in
+     - 1
+     - 
+     - north at the SRAM groups (core, lrx); west (hrx, htx)
+   * - ``rst_core_n``, ``rst_hrx_n``, ``rst_lrx_n``, ``rst_htx_n``
+     - in
+     - 1
+     - asynchronous
+     - with their clocks
+   * - ``hrx_data``, ``hrx_valid``
+     - in
+     - 200, 1
+     - clk_hrx
+     - west
+   * - ``htx_data``, ``htx_valid``
+     - out
+     - 200, 1
+     - clk_htx
+     - west
+   * - ``ltx_data``
+     - out
+     - 200
+     - clk_core
+     - east
+   * - ``lrx_data``, ``lrx_flag``
+     - in
+     - 200, 100
+     - clk_lrx
+     - east
+   * - ``tx_mem42_*``, ``tx_mem84_*``, ``tx_mem126_*``
+     - see below
+     - 
+     - clk_core
+     - north
+   * - ``rx_mem42_*``, ``rx_mem84_*``, ``rx_mem126_*``
+     - see below
+     - 
+     - clk_lrx
+     - north
+   * - ``tx_enable``, ``rx_enable``
+     - in
+     - 1
+     - asynchronous
+     - north, east third
+   * - ``tx_lock``
+     - out
+     - 1
+     - clk_core
+     - north, east third
+   * - ``rx_lock``
+     - out
+     - 1
+     - clk_lrx
+     - north, east third
+   * - ``tx_overflow_toggle``
+     - out
+     - 1
+     - clk_hrx
+     - north, east third
+   * - ``tx_underflow_toggle``
+     - out
+     - 1
+     - clk_core
+     - north, east third
+   * - ``rx_overflow_toggle``
+     - out
+     - 1
+     - clk_lrx
+     - north, east third
+   * - ``rx_underflow_toggle``
+     - out
+     - 1
+     - clk_htx
+     - north, east third
+   * - ``rx_corrected0_gray``, ``rx_corrected1_gray``,
+       ``rx_uncorrectable0_gray``, ``rx_uncorrectable1_gray``
+     - out
+     - 4 each
+     - clk_lrx
+     - north, east third
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 24, 24
+     - test clock (shift)
+     - north, east third
+
+Each SRAM group has, for delay D in 42, 84 and 126 and address width 6 for
+D = 42 and 7 otherwise: ``*_waddr``, ``*_wdata[49:0]``, ``*_wen``, ``*_raddr`` and
+``*_ren`` out, and ``*_rdata[49:0]`` in. Every output comes straight from a lane
+flop, and ``*_rdata`` is captured by a lane flop in the cycle after the read.
+
+The toggles change state once for each FIFO error. The Gray counts step once
+for each counted codeword. Scan outputs are tied low in the RTL and driven by
+the stitched chains in the netlist.
+
+Register map
+------------
+
+All registers are 32 bits wide at byte addresses aligned to 4. Reset values
+apply after ``rst_cfg_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``IDENT``
+     - RO
+     - 0x1FEC0001
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - 0x00000208 (FLAG_CANDIDATES 2)
+     - [7:0] lane count (8), [11:8] FLAG_CANDIDATES
+   * - 0x008
+     - ``TX_ENABLE``
+     - RW
+     - 0x000000FF
+     - [7:0] transmit enable of lane i
+   * - 0x00C
+     - ``RX_ENABLE``
+     - RW
+     - 0x000000FF
+     - [7:0] receive enable of lane i
+   * - 0x010
+     - ``LOCK_STATUS``
+     - RO
+     - 0
+     - [7:0] tx_lock of lane i, [15:8] rx_lock of lane i, synchronized
+   * - 0x014
+     - ``FIFO_ERRORS``
+     - W1C
+     - 0
+     - [7:0] TX overflow, [15:8] TX underflow, [23:16] RX overflow,
+       [31:24] RX underflow; sticky, set by each toggle of the lane's output
+   * - 0x100 + 8i
+     - ``CORRECTED[i]``
+     - RO, write clears
+     - 0
+     - corrected codewords of lane i, both decoders
+   * - 0x104 + 8i
+     - ``UNCORRECTABLE[i]``
+     - RO, write clears
+     - 0
+     - uncorrectable codewords of lane i, both decoders
+
+Unused bits read as 0. A read or write of an address not in the map gets
+SLVERR, reads return 0, and writes change nothing. Writes to RO registers are
+ignored with OKAY. ``WSTRB`` selects bytes for ``TX_ENABLE``, ``RX_ENABLE`` and
+``FIFO_ERRORS``; a counter is cleared by a write with any strobe bit set.
+
+The counters saturate at 0xFFFFFFFF. A count is delayed by about six clk_cfg
+cycles between the decoder and the counter (synchronizer and sampling).
+
+AXI4-Lite behaviour
+~~~~~~~~~~~~~~~~~~~
+
+The port takes one read and one write at a time. A write is taken when both
+its address and its data have arrived, in either order or together, and its
+response follows in a later cycle. Each channel's valid may wait for ready, as
+the protocol allows. Every ready is low while clk_cfg is in reset and for at
+most four cycles after ``rst_cfg_n`` rises.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read and a write of one register in the same cycle
+     - the read returns the value from before the write
+   * - A counter write (clear) and counted events in the same cycle
+     - the counter holds exactly the events of that cycle; no event is lost
+   * - A counter read and counted events in the same cycle
+     - the read returns the value from before those events
+   * - A ``FIFO_ERRORS`` write of 1 and a new error on the same bit in the same
+       cycle
+     - the bit stays set
+   * - An SRAM read and write of one entry in the same cycle
+     - never happens: a branch of delay D uses D + 1 entries; the SRAM model
+       flags it as an error and returns unknown data
+   * - A lane's clk_lrx reset while the top samples its counts
+     - the top holds that lane's counters while the reset is seen and takes a
+       new baseline after it, so the counts' jump to zero adds nothing
+   * - A clk_cfg reset while counts are moving
+     - counters return to 0, the first synchronized sample after reset is the
+       baseline, and nothing is counted for it

@@ -1,0 +1,398 @@
+emei-ifec block specification
+=============================
+
+emei-ifec is the inner-FEC block of a 1.6T optical module DSP. It carries eight
+200G PAM4 lanes between the host SerDes column on the west and the line SerDes
+column on the east. On transmit, each lane takes 200-bit host words that carry
+RS(544,514) symbols, finds the RS codeword boundaries from the alignment
+markers, interleaves the symbols over four codewords, adds a BCH(144,136)
+single-error-correcting code and precodes the result for a (1+D) channel. On
+receive it reverses every step, and uses the receiver's low-confidence flags to
+correct two-bit errors that a single-error code alone could not.
+
+The block is built in ASAP7. Setup is signed off at SS (0.63 V, 100 C) and hold
+at SS and FF, at 1.125 GHz on the core and line clocks.
+
+Levels
+------
+
+Each lane is one hardened partition, ``ifec_lane``, placed eight times. The top
+level, ``ifec_top``, holds the eight lanes, the 48 interleaver SRAMs, the
+AXI4-Lite register file and the synchronizers for status and counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Planned cells
+   * - ``ifec_lane``
+     - both directions of one lane
+     - 27,000 (see `Size`_)
+   * - ``ifec_top``
+     - eight lanes, 48 SRAMs, register file, port buffers, synchronizers
+     - 11,000
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Source and relation
+     - Used by
+   * - ``clk_core``
+     - ``clk_core``
+     - 888.9 ps
+     - line TX PLL
+     - transmit datapath, line TX words, TX SRAMs
+   * - ``clk_cfg``
+     - ``clk_cfg``
+     - 1777.8 ps
+     - clk_core divided by 2, synchronous
+     - register file (top only)
+   * - ``clk_hrx0`` .. ``clk_hrx7``
+     - ``clk_hrx[7:0]``
+     - 941.2 ps
+     - host CDR, frequency-locked to clk_core x 17/18, phase free
+     - host RX words, TX FIFO write side
+   * - ``clk_lrx0`` .. ``clk_lrx7``
+     - ``clk_lrx[7:0]``
+     - 888.8 ps
+     - line CDR, 1.125 GHz +/-100 ppm, asynchronous
+     - receive datapath, RX SRAMs
+   * - ``clk_htx0`` .. ``clk_htx7``
+     - ``clk_htx[7:0]``
+     - 941.1 ps
+     - host TX PLL, frequency-locked to clk_lrx x 17/18, phase free
+     - host TX words, RX FIFO read side
+
+Inside a lane the clocks are ``clk_core``, ``clk_hrx``, ``clk_lrx`` and
+``clk_htx``. The lane has no clk_cfg.
+
+Two modes are signed off. In ``func`` the clocks are as above and ``scan_en`` is
+held at 0 by case analysis. In ``shift`` the chip's 200 MHz test clock drives
+every clock port in phase; the constraints keep one clock per port, each with a
+5 ns period, and leave ``scan_en`` free with an input delay, so that shift paths
+through the clock gates are timed and repaired. The func exceptions on the
+crossings stay in shift, because a scan flop ignores D while ``scan_en`` is 1.
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes, with 5% OCV.
+
+Data format
+-----------
+
+Bit and symbol order
+~~~~~~~~~~~~~~~~~~~~
+
+Every 200-bit word, host or line, is sent bit 0 first. A word holds 100 PAM4
+symbols, and symbol ``i`` (0 to 99) holds bits ``2i`` and ``2i+1``. Bit ``2i`` is
+sent first and is the symbol's most significant bit. A word is also four 50-bit
+groups, and group ``g`` holds bits ``50g`` to ``50g+49`` (five 10-bit RS symbols).
+
+Frame and alignment marker
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is 136 host words (27,200 bits, five RS(544,514) codewords). The same
+bits are 200 BCH messages of 136 bits, which become 200 codewords of 144 bits
+and so 144 line words. Every 17 host words make exactly 25 messages and 18
+line words, so a 17-word period is the smallest unit in which the gearboxes
+return to the same state. A frame is eight periods.
+
+The host stream carries an alignment marker every four frames, in the first
+host word of every 544. The marker word is the 200-bit constant
+
+``AM = 0x411027c4d1c386bbc4cd613e30d8f16adf91b7584a2265b1f5``
+
+written with bit 0 as the least significant bit of the hexadecimal number. Its
+group 0 is ``AM_GROUP = 0x3584a2265b1f5``. The pattern is random-like; its
+group 0 differs from every symbol-shifted 50-bit window of the marker word, or
+of the marker next to all-zero or all-one words, in at least 18 bits.
+
+Both SerDes deliver whole PAM4 symbols, but a word may start at any of its 100
+symbol offsets. A word aligned at offset ``s`` holds symbols ``s`` to 99 of the
+received word followed by symbols 0 to ``s-1`` of the next one.
+
+Transmit lock
+~~~~~~~~~~~~~
+
+The transmit lock tests one offset at a time, starting at offset 0 after reset.
+
+* Search: every aligned word is compared with ``AM``, all 200 bits exact. If no
+  word matches within 544 words, the offset advances by one symbol (99 wraps to
+  0) and the search starts again. A match makes that word the start of a
+  marker period and moves to confirm with one good marker.
+* Confirm: the word 544 words later is compared. A match counts one more good
+  marker. A mismatch returns to search at the same offset. Three good markers
+  in a row give lock.
+* Locked: the word at every marker position is compared. Four mismatches in a
+  row drop the lock, and the search starts again at the same offset. Any
+  match clears the count.
+
+The first valid word is the marker word whose match gives lock. From then on
+every word read from the FIFO while locked is valid, and words are numbered
+from it (word 0 is that marker word). A lock drop, a flush of the TX FIFO, a
+core reset or a low ``tx_enable`` ends the valid stream; the search then starts
+again at the same offset.
+
+While the transmit side is not locked the pipeline carries all-zero messages,
+so the line carries the precoded form of zero bits and valid codewords.
+
+Interleaver
+~~~~~~~~~~~
+
+The interleaver has four branches of 50-bit groups. Group ``g`` of valid word
+``n`` goes to branch ``g``, whose delay is ``D = 0, 42, 84, 126`` words for
+``g = 0, 1, 2, 3``. Output word ``n`` holds, in group ``g``, group ``g`` of valid
+word ``n - D[g]``. Where ``n - D[g]`` is below zero the group is all zeros.
+Branch delays count valid words. A branch's pointers advance only on a valid
+word, and its stored words survive a lock drop; only a core reset empties it.
+(After a relock the delayed branches therefore still return groups from the
+previous valid stream until they have been written with D new words.)
+
+Each delayed branch of a lane is one two-port SRAM at the top level: a
+``fakeregfile_64x64`` for D = 42 and a ``fakeregfile_128x64`` for D = 84 and
+126. A branch of delay D uses D + 1 entries, written at ``n mod (D+1)`` and read
+at ``(n - D) mod (D+1)``, so a read and a write never meet on one entry. Entry
+bits 50 to 63 are written as zeros and never read.
+
+BCH code
+~~~~~~~~
+
+The valid interleaved words form a bit stream, bit 0 of word 0 first. Each run
+of 136 bits is one message; message 0 starts at bit 0 of word 0, so message
+boundaries come back to a word boundary every 17 words. Each message becomes a
+144-bit codeword: the 136 message bits in stream order, then 8 parity bits.
+
+Stream bit ``i`` of a codeword (0 to 143) is the coefficient of ``x^(143-i)`` in
+the codeword polynomial. The generator is the primitive polynomial
+``g(x) = x^8 + x^4 + x^3 + x^2 + 1`` (0x11D), and a codeword is a multiple of
+g(x): parity bit ``136+k`` is the coefficient of ``x^(7-k)`` in
+``m(x) x^8 mod g(x)``.
+
+The parity-check matrix has one 8-bit column for each stream bit,
+``h(i) = x^(143-i) mod g(x)``, with bit ``b`` of the column the coefficient of
+``x^b``. Some values, as hexadecimal: ``h(0) = 0x54``, ``h(1) = 0x2a``,
+``h(135) = 0x1d``, ``h(136) = 0x80``, ``h(143) = 0x01``. The syndrome of a
+received codeword ``r`` is the XOR of ``h(i)`` over every ``i`` with ``r(i) = 1``.
+A non-zero syndrome ``s`` equals ``x^e mod g(x)`` for exactly one ``e`` in 0 to
+254. It names position ``143 - e``, which is valid when ``e <= 143``.
+
+Line stream, Gray map and precoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The codewords, in order, form the line bit stream, which is cut into 200-bit
+line words. Codeword 0 of each frame starts at bit 0 of line word 0 of the
+frame, and line word 0 of the frame of the first valid word is line word 0 of
+the valid line stream. Bits 0 to 49 of the first line word of every fourth
+frame therefore hold ``AM_GROUP``, the marker's undelayed group.
+
+Each symbol's two bits (MSB first) are Gray mapped to a level: 00 to 0, 01 to
+1, 11 to 2, 10 to 3. The precoder then sends ``p(k) = (L(k) - p(k-1)) mod 4``
+for level ``L(k)``, over the continuous symbol stream across words, with
+``p(-1) = 0`` after a core reset. On ``ltx_data`` symbol ``i`` is the binary level
+``ltx_data[2i+1:2i]``.
+
+Receive decode and flags
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Line RX words carry levels in the same layout, ``lrx_data[2i+1:2i]`` for symbol
+``i``, and ``lrx_flag[i]`` marks symbol ``i`` as low-confidence. The (1+D) decoder
+forms ``L(k) = (y(k) + y(k-1)) mod 4`` over the received symbol stream, in
+arrival order and before alignment, with ``y(-1) = 0`` after an lrx reset, and
+Gray demaps ``L(k)`` to two bits. Decoded symbol ``k`` is low-confidence when
+received symbol ``k`` or ``k-1`` is flagged, and both its bits are then flagged.
+
+A received symbol one level off, which is the usual PAM4 error, therefore
+gives one bit error in each of two adjacent decoded symbols, and all four bits
+of those two symbols are flagged (the error pair of the reference document on
+precoding and inner-FEC error profiles, section "Precoding: error patterns
+with and without skip level errors").
+
+Receive lock
+~~~~~~~~~~~~
+
+The receive lock works like the transmit lock on the decoded, aligned line
+words, with a marker period of 576 line words. It compares bits 0 to 49 of the
+aligned word with ``AM_GROUP`` and counts a match when at most 3 bits differ.
+The first valid line word is the marker word whose match gives lock, and it is
+line word 0 of a frame. The decoded flags are shifted with their data.
+
+Decoder
+~~~~~~~
+
+Each codeword is decoded with its 144 bit flags as follows.
+
+1. Syndrome ``s`` = 0: the codeword passes unchanged, and is counted as clean.
+2. ``s`` names a valid position ``j``, and bit ``j`` is flagged or no bit of the
+   codeword is flagged: bit ``j`` is flipped, and the codeword is counted as
+   corrected.
+3. Otherwise (``s`` names no valid position, or names an unflagged bit while
+   other bits are flagged) the first ``FLAG_CANDIDATES`` flagged bits in stream
+   order (lowest index first) are the candidates. For candidate ``c``, the
+   retry syndrome is ``s XOR h(c)``. The retry is accepted when that syndrome
+   names a valid position ``j`` that is flagged and is not ``c``. The first
+   accepted candidate in flag order wins: bits ``c`` and ``j`` are flipped, and
+   the codeword is counted as corrected.
+4. With no accepted candidate the codeword passes unchanged and is counted as
+   uncorrectable.
+
+All candidates are tried in parallel. The acceptance rule matters because a
+retry can name an unflagged bit. With errors at bits 1 and 3 and bits 0 to 3
+flagged, the syndrome names no position, and the retry that flips bit 2 names
+bit 60; accepting it would leave three wrong bits counted as corrected.
+
+Step 2 looks at the flags because two errors in adjacent symbols often give a
+syndrome that names a third, valid position. Errors at bits 95 and 97 name bit
+47, for example. Taken alone, that step would flip bit 47 in 208 of the 284
+one-level error pairs of adjacent flagged symbols. With the flag test, every
+such pair reaches the retries and is corrected exactly. A single error on an
+unflagged bit is still corrected when nothing else in the codeword is flagged.
+
+``FLAG_CANDIDATES`` is a parameter of the lane's package, between 2 and 6. It
+is never overridden at the top. Its value is set in `Size`_.
+
+Decoders, parity strip and deinterleaver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has two decoders. A cycle carries 0, 1 or 2 codewords, 25 in every
+18 line words, so the decoders run at 25/36 = 69.4% occupancy. The first
+codeword of a cycle goes to decoder 0 and the second to decoder 1. The parity
+bits are stripped, the messages are joined into 200-bit words, and the
+deinterleaver delays group ``g`` by ``126 - D[g]`` words (126, 84, 42, 0), so each
+group sees 126 words in all. Groups that come from before the first valid
+word, or from an empty branch, are all zeros, as on transmit. The resulting
+host words go to the host through the RX FIFO with ``htx_valid`` high.
+
+Counts
+~~~~~~
+
+Each decoder keeps two 4-bit Gray counts, of corrected and of uncorrectable
+codewords. Each advances by at most one step a cycle and wraps. The top
+samples them in the clk_cfg domain and accumulates them into 32-bit counters
+per lane: the corrected counter holds the sum over both decoders, and so does
+the uncorrectable counter. Clean codewords are not counted.
+
+FIFOs
+-----
+
+Each direction has one asynchronous FIFO of 12 entries of 200 bits. Each
+pointer counts 24 states in a cyclic Gray code, two states per entry, so that
+a full and an empty FIFO differ. The code is the 5-bit reflected Gray code of
+the values 4 to 27: it steps one bit at a time, also from 27 back to 4.
+
+* TX FIFO: the entries are the host RX port registers, written on ``clk_hrx``
+  when ``hrx_valid`` is high. The read side on clk_core takes a word on 17 of
+  every 18 cycles, so that each stage pulls from the one before and the line
+  carries one word every cycle.
+* RX FIFO: the deinterleaver's read data is written straight into the entries
+  on clk_lrx, on 17 of every 18 cycles while receive is locked. The read side
+  on clk_htx reads on every cycle once started, and its read register is the
+  host TX port register.
+
+The pointers cross through two-flop synchronizers, each bit bounded by a
+``set_max_delay`` of 700 ps, below the faster clock's period.
+
+The read side starts after the synchronized write pointer shows at least
+``START_FILL = 3`` words. With the clocks frequency-locked, a word then waits
+about 5 to 6 read cycles from write to read, and the synchronized occupancy
+stays between 1 and 6 in steady state, so that neither end comes within 3
+entries of an error under phase wander of up to one cycle.
+
+A write that finds the FIFO full, as seen through the synchronized read
+pointer, is an overflow; a read that finds it empty is an underflow. Either is
+an error: the word is not written or not read, the side that saw it toggles
+its error output, and the FIFO flushes as described below.
+
+Flush and reset of a FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side keeps a ready flag, low while its domain is in reset and for 16 of
+its own cycles after it sees an error. The flag crosses to the other side
+through a two-flop synchronizer. A side runs only while its own flag and the
+other side's synchronized flag are both high; otherwise its pointer is held at
+the zero state, and the write side accepts no word and the read side reads
+none. A FIFO therefore accepts no word until both sides are out of reset and
+each has seen the other's reset end, and a reset or an error on either side
+flushes both. After a flush the read side waits for ``START_FILL`` again.
+
+While the TX FIFO is not running the transmit lock is dropped. While the RX
+FIFO is not running, ``htx_valid`` is low.
+
+Resets
+------
+
+Every clock domain has its own active-low reset input, which is synchronized
+in its own domain and then acts as a synchronous reset. ASAP7's scan flops have
+no asynchronous reset. Every clock-gate wrapper opens while its domain's reset
+is asserted, so a bank whose enable is its load condition is still reset.
+
+A reset must be held low for at least 16 ns (eight clk_cfg cycles) with all
+clocks running. A reset of one domain resets only that domain's logic, with
+these effects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_hrx_n``
+     - TX FIFO write side; the TX FIFO flushes, so the transmit lock drops
+   * - ``rst_core_n``
+     - transmit datapath, lock and interleaver fill counts; TX FIFO flushes;
+       ``ltx_data`` is zero during reset
+   * - ``rst_lrx_n``
+     - receive datapath, lock, Gray counts; RX FIFO flushes; the top holds the
+       lane's counters and takes a new baseline afterwards
+   * - ``rst_htx_n``
+     - RX FIFO read side; the RX FIFO flushes; ``htx_valid`` is low
+   * - ``rst_cfg_n`` (top)
+     - register file: enables return to 1, counters to 0, sticky status bits
+       to 0; the previous samples of every count load the first synchronized
+       value without counting; every AXI4-Lite ready is low during reset
+
+No port accepts a transfer while the logic behind it is in reset. An access
+presented in the first cycle after a reset ends waits until the port's ready
+rises, within four cycles of its clock, and then completes normally.
+
+Lane enables
+------------
+
+``tx_enable`` and ``rx_enable`` are quasi-static levels from the register file,
+synchronized in the lane. They reset to 1, so a clk_cfg reset alone never
+stops traffic on an enabled lane. While ``tx_enable`` is low the transmit lock
+is held in search at offset 0 and the line carries precoded zero data; while
+``rx_enable`` is low the receive lock is held the same way, no word reaches the
+RX FIFO and no codeword is counted.
+
+Latency and throughput
+----------------------
+
+Latency is measured beyond the branch delays, on the zero-delay groups: group
+0 on transmit and group 3 on receive.
+
+* Transmit latency of host word ``n``: from the clk_hrx edge that captures the
+  word at the ``hrx_data`` port register, to the clk_core edge that launches, at
+  ``ltx_data``, the last line word holding a bit of its group 0. In clk_core
+  cycles. The limit is 16.
+* Receive latency of host word ``n``: from the clk_lrx edge that captures, at
+  ``lrx_data``, the last line word holding a bit of its group 3, to the clk_htx
+  edge that launches the host word at ``htx_data``. In clk_lrx cycles. The limit
+  is 18.
+
+The positions follow from the format: bit ``b`` of valid word ``n`` is message
+stream bit ``200n + b``, message ``q = (200n + b) div 136`` at offset
+``t = (200n + b) mod 136``, which is line stream bit ``144q + t`` in line word
+``(144q + t) div 200``.
+
+Throughput is the fewest words carried per 1,000 cycles of a port's own clock,
+over every lane and data port, after lock. With the clocks frequency-locked it
+is 1,000 on every port.
+
+Interfaces
+----------
+
+Ports, registers and the outcome of colliding requests are given in the
+interface description.
