@@ -391,6 +391,46 @@ Throughput is the fewest words carried per 1,000 cycles of a port's own clock,
 over every lane and data port, after lock. With the clocks frequency-locked it
 is 1,000 on every port.
 
+Size
+----
+
+The first synthesis of the full lane, with the flow's settings (SS libraries,
+registers kept as written, no scan yet), counted these cells at each setting
+of ``FLAG_CANDIDATES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FLAG_CANDIDATES
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - 2
+     - 39,917
+     - 12,282
+     - 6,405
+   * - 4
+     - 41,778
+     - 12,464
+     - 6,626
+   * - 6
+     - 43,629
+     - 12,646
+     - 6,890
+
+Each candidate costs about 465 cells per decoder, half the plan's figure, so the
+count moves little over the range. The setting nearest the planned 27,000 cells
+is 2, which is the value in the package. Two candidates are enough for the
+common case: one received symbol one level off flags two decoded symbols, and
+the retries on the first flagged symbol's two bits find the pair.
+
+The planned size is corrected to 40,000 cells for the lane. The difference of
+about 13,000 cells comes mostly from storage that the plan counted low: the
+two FIFOs hold 4,800 entry flops, where the plan's 2,800 cells each left no
+room for them, and the receive lock keeps three 300-bit registers around its
+shifter. The top synthesizes to about 5,200 cells without the lanes, against
+its planned 11,000, because the plan's port buffers are added by the flow.
+
 Interfaces
 ----------
 

@@ -1,6 +1,6 @@
 // BCH(144,136) decoder with flagged retries. The first stage forms the syndrome and picks
-// the first flagged symbols, the second decodes the syndrome and, in parallel, one retry
-// for each of the first FLAG_CANDIDATES flagged bits, and the third flips the chosen bits.
+// the first flagged symbols, and the second decodes the syndrome and, in parallel, one retry
+// for each of the first FLAG_CANDIDATES flagged bits, then flips the chosen bits.
 // A syndrome that names no valid position, or names an unflagged bit while other bits are
 // flagged, is retried with each candidate bit c flipped, and a retry counts only when its new
 // syndrome names a flagged position; the first such retry in stream order wins. Otherwise
@@ -127,40 +127,41 @@ module bch_decoder (
     stage1_present <= flags_through[CODEWORD_SYMBOLS-1];
   end
 
-  // stage 2: position decode and retries
+  // stage 2: position decode, retries and correction
   logic [15:0]                  syndrome_high;
   logic [15:0]                  syndrome_low;
   logic                         syndrome_nonzero;
+  logic [CODEWORD_BITS-1:0]     main_hit;
   logic                         main_named;
   logic                         main_flagged;
   logic                         main_valid;
   logic [7:0]                   candidate_odd [CANDIDATE_SYMBOLS];
   logic [7:0]                   retry_syndrome [FLAG_CANDIDATES];
+  logic [7:0]                   final_syndrome;
+  logic [15:0]                  final_high;
+  logic [15:0]                  final_low;
   logic [FLAG_CANDIDATES-1:0]   accept;
   logic [FLAG_CANDIDATES-1:0]   winner;
-  logic [MESSAGE_SYMBOLS-1:0]   winner_symbol;
-  logic                         winner_odd;
   logic                         retry_needed;
+  logic [MESSAGE_BITS-1:0]      flip;
 
   assign syndrome_high = 16'd1 << stage1_syndrome[7:4];
   assign syndrome_low = 16'd1 << stage1_syndrome[3:0];
   assign syndrome_nonzero = stage1_syndrome != 8'h00;
 
   always_comb begin
-    main_named = 1'b0;
     for (int position = 0; position < CODEWORD_BITS; position++) begin
-      main_named = main_named | names_position(syndrome_high, syndrome_low, position);
+      main_hit[position] = names_position(syndrome_high, syndrome_low, position);
     end
   end
 
   // An unflagged named bit while other bits are flagged is most often a flagged
   // two-bit error, so that codeword goes to the retries instead.
   always_comb begin
+    main_named = |main_hit;
     main_flagged = 1'b0;
     for (int symbol = 0; symbol < CODEWORD_SYMBOLS; symbol++) begin
-      main_flagged = main_flagged | (stage1_flag[symbol]
-                                     & (names_position(syndrome_high, syndrome_low, 2*symbol)
-                                        | names_position(syndrome_high, syndrome_low, 2*symbol+1)));
+      main_flagged = main_flagged | (stage1_flag[symbol] & (main_hit[2*symbol] | main_hit[2*symbol+1]));
     end
   end
 
@@ -181,9 +182,10 @@ module bch_decoder (
   // One retry per candidate bit, in stream order. The named position can never be the
   // candidate itself, because retries run only on a nonzero syndrome, so no check is built.
   always_comb begin
-    logic [15:0] retry_high;
-    logic [15:0] retry_low;
-    logic        flagged;
+    logic [15:0]              retry_high;
+    logic [15:0]              retry_low;
+    logic [CODEWORD_BITS-1:0] retry_hit;
+    logic                     flagged;
     for (int candidate = 0; candidate < FLAG_CANDIDATES; candidate++) begin
       if (candidate % 2 == 1) begin
         retry_syndrome[candidate] = stage1_syndrome ^ candidate_odd[candidate/2];
@@ -192,11 +194,13 @@ module bch_decoder (
       end
       retry_high = 16'd1 << retry_syndrome[candidate][7:4];
       retry_low = 16'd1 << retry_syndrome[candidate][3:0];
+      for (int position = 0; position < CODEWORD_BITS; position++) begin
+        retry_hit[position] = names_position(retry_high, retry_low, position);
+      end
       flagged = 1'b0;
       for (int symbol = 0; symbol < CODEWORD_SYMBOLS; symbol++) begin
         flagged = flagged | (stage1_flag[symbol]
-                             & (names_position(retry_high, retry_low, 2*symbol)
-                                | names_position(retry_high, retry_low, 2*symbol+1)));
+                             & (retry_hit[2*symbol] | retry_hit[2*symbol+1]));
       end
       accept[candidate] = stage1_present[candidate/2] & flagged;
     end
@@ -212,31 +216,29 @@ module bch_decoder (
     end
   end
 
+  // named position and winning candidate
   always_comb begin
-    winner_odd = 1'b0;
-    for (int candidate = 1; candidate < FLAG_CANDIDATES; candidate += 2) begin
-      winner_odd = winner_odd | winner[candidate];
+    final_syndrome = main_valid ? stage1_syndrome : 8'h00;
+    for (int candidate = 0; candidate < FLAG_CANDIDATES; candidate++) begin
+      final_syndrome = final_syndrome | ({8{winner[candidate]}} & retry_syndrome[candidate]);
     end
-    for (int symbol = 0; symbol < MESSAGE_SYMBOLS; symbol++) begin
-      winner_symbol[symbol] = 1'b0;
+  end
+
+  assign final_high = 16'd1 << final_syndrome[7:4];
+  assign final_low = 16'd1 << final_syndrome[3:0];
+
+  always_comb begin
+    for (int position = 0; position < MESSAGE_BITS; position++) begin
+      flip[position] = names_position(final_high, final_low, position);
       for (int candidate = 0; candidate < FLAG_CANDIDATES; candidate++) begin
-        winner_symbol[symbol] = winner_symbol[symbol]
-                              | (winner[candidate] & stage1_candidate[candidate/2][symbol]);
+        flip[position] = flip[position]
+                       | (winner[candidate] & stage1_candidate[candidate/2][position/2]
+                          & (position % 2 == candidate % 2));
       end
     end
   end
 
-  logic                       stage2_clk;
-  logic                       stage2_valid;
-  logic                       stage2_corrected;
-  logic                       stage2_uncorrectable;
-  logic [135:0]               stage2_message;
-  logic [7:0]                 stage2_syndrome;
-  logic                       stage2_main_valid;
-  logic [7:0]                 stage2_retry_syndrome [FLAG_CANDIDATES];
-  logic [FLAG_CANDIDATES-1:0] stage2_winner;
-  logic [MESSAGE_SYMBOLS-1:0] stage2_winner_symbol;
-  logic                       stage2_winner_odd;
+  logic stage2_clk;
 
   ifec_clock_gate u_stage2_gate (
     .clk          (clk),
@@ -247,70 +249,21 @@ module bch_decoder (
   );
 
   always_ff @(posedge stage2_clk) begin
-    stage2_message <= stage1_message;
-    stage2_syndrome <= stage1_syndrome;
-    stage2_main_valid <= main_valid;
-    stage2_retry_syndrome <= retry_syndrome;
-    stage2_winner <= winner;
-    stage2_winner_symbol <= winner_symbol;
-    stage2_winner_odd <= winner_odd;
-  end
-
-  // stage 3: flip the named position and the winning candidate
-  logic [7:0]   final_syndrome;
-  logic [15:0]  final_high;
-  logic [15:0]  final_low;
-  logic [135:0] flip;
-
-  always_comb begin
-    final_syndrome = stage2_main_valid ? stage2_syndrome : 8'h00;
-    for (int candidate = 0; candidate < FLAG_CANDIDATES; candidate++) begin
-      final_syndrome = final_syndrome | ({8{stage2_winner[candidate]}} & stage2_retry_syndrome[candidate]);
-    end
-  end
-
-  assign final_high = 16'd1 << final_syndrome[7:4];
-  assign final_low = 16'd1 << final_syndrome[3:0];
-
-  always_comb begin
-    for (int position = 0; position < MESSAGE_BITS; position++) begin
-      flip[position] = names_position(final_high, final_low, position)
-                     | (stage2_winner_symbol[position/2] & (stage2_winner_odd == position[0]));
-    end
-  end
-
-  logic stage3_clk;
-
-  ifec_clock_gate u_stage3_gate (
-    .clk          (clk),
-    .enable       (stage2_valid),
-    .reset_active (reset),
-    .scan_en      (scan_en),
-    .gated_clk    (stage3_clk)
-  );
-
-  always_ff @(posedge stage3_clk) begin
-    message <= stage2_message ^ flip;
+    message <= stage1_message ^ flip;
   end
 
   // valids and counts
   always_ff @(posedge clk) begin
     if (reset) begin
       stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage2_corrected <= 1'b0;
-      stage2_uncorrectable <= 1'b0;
       message_valid <= 1'b0;
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
     end else begin
       stage1_valid <= codeword_valid;
-      stage2_valid <= stage1_valid;
-      stage2_corrected <= stage1_valid & (main_valid | (retry_needed & (|accept)));
-      stage2_uncorrectable <= stage1_valid & retry_needed & !(|accept);
-      message_valid <= stage2_valid;
-      corrected <= stage2_corrected;
-      uncorrectable <= stage2_uncorrectable;
+      message_valid <= stage1_valid;
+      corrected <= stage1_valid & (main_valid | (retry_needed & (|accept)));
+      uncorrectable <= stage1_valid & retry_needed & !(|accept);
     end
   end
 

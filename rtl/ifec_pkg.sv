@@ -11,7 +11,7 @@ package ifec_pkg;
   localparam int CODEWORD_SYMBOLS = 72;
 
   // flagged retries per decoder, chosen from 2 to 6 by size
-  localparam int FLAG_CANDIDATES = 4;
+  localparam int FLAG_CANDIDATES = 2;
 
   // alignment marker
   localparam logic [199:0] AM_WORD = 200'h411027c4d1c386bbc4cd613e30d8f16adf91b7584a2265b1f5;

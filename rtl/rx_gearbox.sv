@@ -1,8 +1,8 @@
 // Receive gearbox from 200-bit line words to 144-bit codewords with their symbol flags.
 // The bits not yet sent are always the top ones of the previous word, so the current word
 // above the previous one, shifted down by the free space in 8-bit steps, gives the next
-// two codewords. The fill level closes its loop in the first stage, which also registers
-// the word and one copy of the shift amount for every 64 lanes of the second-stage shifter.
+// two codewords in the same cycle. The fill level closes its loop in one cycle, and the
+// shift amount is registered from the next fill in one copy for every 64 shifter lanes.
 module rx_gearbox (
   input  logic         clk,
   input  logic         reset,
@@ -31,18 +31,14 @@ module rx_gearbox (
   localparam int DATA_COPIES = (DATA_LANES + LANES_PER_COPY - 1) / LANES_PER_COPY;
   localparam int FLAG_COPIES = (FLAG_LANES + LANES_PER_COPY - 1) / LANES_PER_COPY;
 
-  logic [4:0]                    fill_step;
-  logic [4:0]                    fill_step_next;
-  logic                          two_codewords;
-  logic [4:0]                    shift [DATA_COPIES + FLAG_COPIES];
-  logic [199:0]                  word_data;
-  logic [99:0]                   word_flag;
-  logic [199:64]                 previous_data;
-  logic [99:32]                  previous_flag;
-  logic                          word_valid;
-  logic                          word_two;
-  logic [287:0]                  shifted_data;
-  logic [143:0]                  shifted_flag;
+  logic [4:0]     fill_step;
+  logic [4:0]     fill_step_next;
+  logic           two_codewords;
+  logic [4:0]     shift [DATA_COPIES + FLAG_COPIES];
+  logic [199:64]  previous_data;
+  logic [99:32]   previous_flag;
+  logic [287:0]   shifted_data;
+  logic [143:0]   shifted_flag;
 
   // fill level loop
   assign two_codewords = fill_step >= 5'(TWO_CODEWORD_STEP);
@@ -60,32 +56,29 @@ module rx_gearbox (
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_step <= 5'd0;
-      word_valid <= 1'b0;
-      word_two <= 1'b0;
+      for (int copy = 0; copy < DATA_COPIES + FLAG_COPIES; copy++) begin
+        shift[copy] <= 5'(LAST_STEP);
+      end
     end else begin
       fill_step <= fill_step_next;
-      word_valid <= line_valid;
-      word_two <= line_valid & two_codewords;
+      for (int copy = 0; copy < DATA_COPIES + FLAG_COPIES; copy++) begin
+        shift[copy] <= 5'(LAST_STEP) - fill_step_next;
+      end
     end
   end
 
-  // first stage
+  // top of the previous word
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < DATA_COPIES + FLAG_COPIES; copy++) begin
-      shift[copy] <= 5'(LAST_STEP) - fill_step;
-    end
-    word_data <= line_data;
-    word_flag <= line_flag;
-    previous_data <= word_data[199:64];
-    previous_flag <= word_flag[99:32];
+    previous_data <= line_data[199:64];
+    previous_flag <= line_flag[99:32];
   end
 
-  // second stage, largest shift first
+  // shifter, largest shift first
   always_comb begin
     logic [DATA_LANES-1:0] lane_data;
     logic [FLAG_LANES-1:0] lane_flag;
-    lane_data = {word_data, previous_data};
-    lane_flag = {word_flag, previous_flag};
+    lane_data = {line_data, previous_data};
+    lane_flag = {line_flag, previous_flag};
     for (int level = 4; level >= 0; level--) begin
       for (int lane = 0; lane < DATA_LANES; lane++) begin
         if (shift[lane / LANES_PER_COPY][level]) begin
@@ -114,8 +107,8 @@ module rx_gearbox (
       codeword0_valid <= 1'b0;
       codeword1_valid <= 1'b0;
     end else begin
-      codeword0_valid <= word_valid;
-      codeword1_valid <= word_two;
+      codeword0_valid <= line_valid;
+      codeword1_valid <= line_valid & two_codewords;
     end
   end
 

@@ -32,10 +32,6 @@ module rx_host_gearbox (
   logic [6:0]              held_steps;
   logic                    send_word;
   logic [4:0]              shift [SHIFT_COPIES];
-  logic [135:0]            stage_message0;
-  logic [135:0]            stage_message1;
-  logic                    stage_two;
-  logic                    stage_send;
   logic [RESIDUE_BITS-1:0] residue;
   logic [SOURCE_LANES-1:0] received;
   logic [WORD_BITS-1:0]    shifted;
@@ -68,27 +64,21 @@ module rx_host_gearbox (
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_step <= 5'd0;
-      stage_send <= 1'b0;
+      for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
+        shift[copy] <= 5'(LAST_STEP);
+      end
       host_valid <= 1'b0;
     end else begin
       fill_step <= fill_step_next;
-      stage_send <= send_word;
-      host_valid <= stage_send;
+      for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
+        shift[copy] <= 5'(LAST_STEP) - fill_step_next;
+      end
+      host_valid <= send_word;
     end
   end
 
-  // first stage
-  always_ff @(posedge clk) begin
-    for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
-      shift[copy] <= 5'(LAST_STEP) - fill_step;
-    end
-    stage_message0 <= message0;
-    stage_message1 <= message1;
-    stage_two <= message1_valid;
-  end
-
-  // second stage, largest shift first
-  assign received = {stage_message1, stage_message0, residue};
+  // shifter, largest shift first
+  assign received = {message1, message0, residue};
 
   always_comb begin
     logic [SOURCE_LANES-1:0] lane;
@@ -105,8 +95,8 @@ module rx_host_gearbox (
 
   always_ff @(posedge clk) begin
     host_data <= shifted;
-    residue <= stage_two ? received[SOURCE_LANES-1:SOURCE_LANES-RESIDUE_BITS]
-                         : received[RESIDUE_BITS+MESSAGE_BITS-1:MESSAGE_BITS];
+    residue <= message1_valid ? received[SOURCE_LANES-1:SOURCE_LANES-RESIDUE_BITS]
+                              : received[RESIDUE_BITS+MESSAGE_BITS-1:MESSAGE_BITS];
   end
 
 endmodule

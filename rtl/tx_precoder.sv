@@ -1,9 +1,9 @@
-// Gray map and 1/(1+D) mod 4 precoder over the 100 symbols of each line word.
+// Gray map and 1/(1+D) mod 4 precoder over the 100 symbols of each line word, in one stage.
 // With q(k) = (-1)^k p(k), the recursion p(k) = L(k) - p(k-1) becomes the prefix sum
-// q(k) = q(k-1) + (-1)^k L(k). The first stage forms the prefix sums inside blocks of ten
-// symbols, and the second adds the sum carried from earlier words and earlier blocks, found
-// by a prefix over the ten block totals. Words have an even number of symbols, so the sign
-// of a symbol depends on its place in the word alone.
+// q(k) = q(k-1) + (-1)^k L(k). Prefix sums are formed inside blocks of ten symbols and over
+// the ten block totals side by side, and the sum carried from earlier words joins the block
+// bases only, so it sits off the long path. Words have an even number of symbols, so the
+// sign of a symbol depends on its place in the word alone.
 module tx_precoder
   import ifec_pkg::*;
 (
@@ -18,18 +18,20 @@ module tx_precoder
   localparam int PREFIX_LEVELS = 4;
 
   logic [1:0]           partial [SYMBOLS];
-  logic [1:0]           partial_next [SYMBOLS];
   logic [1:0]           block_base [BLOCKS + 1];
   logic [1:0]           carried;
   logic [WORD_BITS-1:0] ltx_data_next;
 
-  // Gray map, sign and prefix inside each block
+  // Gray map with sign, then prefix inside each block
+  // An odd symbol takes -L mod 4, which for Gray bits (m, l) is simply {l, m ^ l}.
   always_comb begin
-    logic [1:0] level;
     logic [1:0] sums [SYMBOLS];
     for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
-      level = {line_word[2*symbol], line_word[2*symbol] ^ line_word[2*symbol + 1]};
-      sums[symbol] = (symbol % 2 == 1) ? 2'(-level) : level;
+      if (symbol % 2 == 1) begin
+        sums[symbol] = {line_word[2*symbol + 1], line_word[2*symbol] ^ line_word[2*symbol + 1]};
+      end else begin
+        sums[symbol] = {line_word[2*symbol], line_word[2*symbol] ^ line_word[2*symbol + 1]};
+      end
     end
     for (int step = 0; step < PREFIX_LEVELS; step++) begin
       for (int symbol = SYMBOLS - 1; symbol >= 0; symbol--) begin
@@ -38,26 +40,24 @@ module tx_precoder
         end
       end
     end
-    partial_next = sums;
-  end
-
-  always_ff @(posedge clk) begin
-    partial <= partial_next;
+    partial = sums;
   end
 
   // Entry b is the sum carried into block b; the last entry is carried into the next word.
   always_comb begin
-    logic [1:0] sums [BLOCKS + 1];
-    sums[0] = carried;
+    logic [1:0] sums [BLOCKS];
     for (int block = 0; block < BLOCKS; block++) begin
-      sums[block + 1] = partial[BLOCK_SYMBOLS*block + BLOCK_SYMBOLS - 1];
+      sums[block] = partial[BLOCK_SYMBOLS*block + BLOCK_SYMBOLS - 1];
     end
     for (int step = 0; step < PREFIX_LEVELS; step++) begin
-      for (int block = BLOCKS; block >= (1 << step); block--) begin
+      for (int block = BLOCKS - 1; block >= (1 << step); block--) begin
         sums[block] = sums[block] + sums[block - (1 << step)];
       end
     end
-    block_base = sums;
+    block_base[0] = carried;
+    for (int block = 0; block < BLOCKS; block++) begin
+      block_base[block + 1] = carried + sums[block];
+    end
   end
 
   // output levels

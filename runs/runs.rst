@@ -1,0 +1,29 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at SS in mode
+func unless noted; a dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - s1
+     - lane
+     - synthesis, FLAG_CANDIDATES 2, 4, 6
+     - -61, -66, -91 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 6,405 / 6,626 / 6,890 cells
+     - `s1 <s1_flag_candidates.rst>`_
