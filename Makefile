@@ -1,0 +1,51 @@
+# emei-ifec build and check targets. Tool-specific rules live in tools/.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+BUILD := build
+SIGNOFF_CORES ?= 8
+
+.PHONY: help model cases lint bench-lane bench-top early signoff-function ci clean
+
+help:
+	@echo "make model            reference model self-test"
+	@echo "make cases            regenerate tests/cases from the model"
+	@echo "make lint             RTL lint"
+	@echo "make signoff-function lock, design and bench sign-off of both levels"
+	@echo "make early            early sign-off of both levels"
+	@echo "make ci               what CI runs"
+
+# reference model
+model:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# RTL lint, in file order
+RTL_COMMON := rtl/ifec_pkg.sv rtl/ifec_sync.sv rtl/ifec_reset_sync.sv rtl/ifec_clock_gate.sv
+LANE_UNITS := $(filter-out $(RTL_COMMON) rtl/ifec_lane.sv rtl/ifec_top.sv rtl/ifec_regs.sv rtl/ifec_status_sync.sv rtl/ifec_branch_sram.sv,$(wildcard rtl/*.sv))
+LANE_RTL := $(RTL_COMMON) $(LANE_UNITS) rtl/ifec_lane.sv
+TOP_RTL := $(LANE_RTL) rtl/ifec_branch_sram.sv $(wildcard rtl/ifec_status_sync.sv) rtl/ifec_regs.sv rtl/ifec_top.sv
+SIM_MODELS := $(wildcard sim/*.sv)
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module ifec_top $(TOP_RTL) $(SIM_MODELS)
+
+# sign-off groups that need only the sources
+signoff-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/ifec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ifec_lane.function
+	$(SIGNOFF) run signoff/ifec_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ifec_top.function
+
+-include tools/synthesis.mk
+-include tools/flow.mk
+-include flow/lane/Makefile.inc
+-include flow/top/Makefile.inc
+
+clean:
+	rm -rf $(BUILD)/*
+
+print-%:
+	@echo $($(subst -,_,$(shell echo $* | tr a-z A-Z)))
