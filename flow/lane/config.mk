@@ -1,0 +1,42 @@
+# ifec_lane, one hardened lane partition
+
+LANE_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(LANE_FLOW_DIR)/../..)
+
+export DESIGN_NAME = ifec_lane
+export DESIGN_NICKNAME = ifec_lane
+export PLATFORM = asap7
+
+# synthesized netlist and functional constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/lane/synth/ifec_lane.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/ifec_lane_func.sdc
+export ASAP7_USE_VT ?= RVT LVT SLVT
+
+# Setup is signed off at SS and hold at SS and FF.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The SRAMs sit at the top; their LEFs are read only to place the lane's pins under them.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LANE_FLOW_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(LANE_FLOW_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+export NUM_CORES = 8

@@ -1,0 +1,4 @@
+# Setup repair before legalization
+
+estimate_parasitics -placement
+repair_timing_helper -setup

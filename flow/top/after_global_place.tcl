@@ -1,0 +1,4 @@
+# After the first global placement
+
+source [file join [file dirname [info script]] port_columns.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

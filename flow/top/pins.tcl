@@ -1,0 +1,93 @@
+# Top pins
+
+source [file join [file dirname [info script]] .. common pin_tracks.tcl]
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach layer_name {M4 M5 M6} {
+  set ::pin_tracks($layer_name) [free_tracks $layer_name [expr {$layer_name eq "M5" ? "x" : "y"}]]
+}
+
+# West and east: each port that meets a lane pin on the lane's west or east
+# edge faces that pin across the column, on its layer and track, so that the
+# port buffer between them sits on a straight wire.
+set placed {}
+foreach lane [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "ifec_lane" ? $inst : [continue]} }]] {
+  set master [$lane getMaster]
+  lassign [$lane getLocation] lane_x lane_y
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [llength [$net getBTerms]] != 1 } {
+      continue
+    }
+    set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    if { [$box xMin] == 0 } {
+      set x [$die xMin]
+    } elseif { [$box xMax] == [$master getWidth] } {
+      set x [$die xMax]
+    } else {
+      continue
+    }
+    set port [[lindex [$net getBTerms] 0] getName]
+    set layer_name [[$box getTechLayer] getName]
+    set y [expr {$lane_y + ([$box yMin] + [$box yMax]) / 2}]
+    set ::taken($layer_name,$y) 1
+    put_pin $port $layer_name $x $y
+    lappend placed $port
+  }
+}
+
+# clk_lrx of each lane enters on the east edge at the middle of the lane's
+# channel, where its line to the RX SRAMs starts.
+set lane_pitch [expr {[lindex [[$block findInst u_lane0] getLocation] 1] - [lindex [[$block findInst u_lane1] getLocation] 1]}]
+foreach clock [bus clk_lrx] {
+  regexp {\[(\d+)\]} $clock -> lane
+  set lane_inst [$block findInst u_lane$lane]
+  set channel_middle [expr {[[$lane_inst getBBox] yMax] + ($lane_pitch - [[$lane_inst getMaster] getHeight]) / 2}]
+  put_pin $clock M6 [$die xMax] [take_track M6 $channel_middle]
+  lappend placed $clock
+}
+
+# North edge, on M5: the clocks and resets at the middle, where the clk_core
+# spine starts, AXI4-Lite over the register file to the west of them and scan
+# to the east, above the lanes' own scan pins.
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set m5_pitch [[[[ord::get_db] getTech] findLayer M5] getPitch]
+set index 0
+foreach port [concat [bus clk_core] [bus clk_cfg] [bus rst_core_n] [bus rst_cfg_n]] {
+  put_pin $port M5 [take_track M5 [expr {$middle + ($index - 1.5) * 4 * $m5_pitch}]] [$die yMax]
+  lappend placed $port
+  incr index
+}
+
+proc spread_north { ports from to } {
+  set pitch [expr {double($to - $from) / [llength $ports]}]
+  set index 0
+  foreach port $ports {
+    put_pin $port M5 [take_track M5 [expr {$from + ($index + 0.5) * $pitch}]] [[[ord::get_db_block] getDieArea] yMax]
+    incr index
+  }
+}
+
+set axi {}
+set scan [bus scan_en]
+foreach bterm [$block getBTerms] {
+  if { [string match s_axi_* [$bterm getName]] } {
+    lappend axi [$bterm getName]
+  }
+}
+foreach scan_in [bus scan_in] scan_out [bus scan_out] {
+  lappend scan $scan_in $scan_out
+}
+spread_north [lsort -dictionary $axi] [expr {[$die xMin] + [$die dx] / 10}] [expr {$middle - 10 * $m5_pitch}]
+spread_north $scan [expr {$middle + 10 * $m5_pitch}] [expr {[$die xMax] - [$die dx] / 20}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE" } {
+    lappend unplaced [$bterm getName]
+  }
+}
+if { [llength $unplaced] > 0 } {
+  utl::error FLW 825 "[llength $unplaced] ports have no place, first: [lindex $unplaced 0]"
+}
