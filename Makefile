@@ -6,7 +6,8 @@ SIGNOFF ?= signoff
 BUILD := build
 SIGNOFF_CORES ?= 8
 
-.PHONY: help model cases lint bench-lane bench-top early signoff-function ci clean
+.PHONY: help model cases lint designs signoff-lock lane-function top-function signoff-function \
+	lane-early top-early early ci clean
 
 help:
 	@echo "make model            reference model self-test"
@@ -33,11 +34,42 @@ SIM_MODELS := $(wildcard sim/*.sv)
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module ifec_top $(TOP_RTL) $(SIM_MODELS)
 
-# sign-off groups that need only the sources
-signoff-function:
+# design files, generated from the RTL and bench file lists
+designs:
+	$(PYTHON) scripts/design_json.py
+
+# sign-off groups that need only the sources, each in its own folder
+FUNCTION_CHECKS ?= lock,design,bench
+
+signoff-lock:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/ifec_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ifec_lane.function
-	$(SIGNOFF) run signoff/ifec_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/ifec_top.function
+
+lane-function:
+	$(SIGNOFF) run signoff/ifec_lane.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ifec_lane.function
+
+top-function:
+	$(SIGNOFF) run signoff/ifec_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ifec_top.function
+
+signoff-function: signoff-lock lane-function top-function
+
+# constraints and taps before routing: the lane on its first global placement,
+# the top on its synthesized netlist
+LANE_EARLY_DEF = $(BUILD)/lane/pnr/results/asap7/ifec_lane/base/3_3_place_gp.def
+
+lane-early:
+	$(SIGNOFF) run signoff/ifec_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_EARLY_DEF) --out $(BUILD)/signoff/ifec_lane.early
+
+top-early:
+	$(SIGNOFF) run signoff/ifec_top.toml -j $(SIGNOFF_CORES) --early $(BUILD)/top/synth/ifec_top.v --out $(BUILD)/signoff/ifec_top.early
+
+early: lane-early top-early
+
+# what CI runs, in order; every step must pass
+CI_STEPS = model signoff-lock lane-function top-function lane-synth lane-gpl-ci lane-gpl-eqcheck \
+	top-synth lane-early top-early
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
 
 -include tools/synthesis.mk
 -include tools/flow.mk
