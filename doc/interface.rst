@@ -113,8 +113,10 @@ Host and line data ports
 
 * ``hrx<i>_data`` is captured on every clk_hrx[i] edge at which
   ``hrx<i>_valid`` is high and the TX FIFO write side is running. The host is
-  expected to keep ``hrx<i>_valid`` high; a gap of one word makes the TX FIFO
-  underflow.
+  expected to keep ``hrx<i>_valid`` high. Each missing word lowers the TX
+  FIFO's fill for good, because the read side keeps its schedule. A gap of
+  eight words or more always makes the FIFO underflow; a shorter gap may or
+  may not, depending on the phase at which the FIFO started.
 * ``ltx<i>_data`` carries one line word on every clk_core cycle.
 * ``lrx<i>_data`` and ``lrx<i>_flag`` are captured on every clk_lrx[i] edge.
   There is no valid signal; the line delivers a word every cycle.
@@ -225,7 +227,8 @@ D = 42 and 7 otherwise: ``*_waddr``, ``*_wdata[49:0]``, ``*_wen``, ``*_raddr`` a
 ``*_ren`` out, and ``*_rdata[49:0]`` in. Every output comes straight from a lane
 flop, and ``*_rdata`` is captured by a lane flop in the cycle after the read.
 
-The toggles change state once for each FIFO error. The Gray counts step once
+The toggles change state once for each FIFO error. A toggle may also change
+when its domain is reset; the top ignores that change (see the register map). The Gray counts step once
 for each counted codeword. Scan outputs are tied low in the RTL and driven by
 the stitched chains in the netlist.
 
@@ -274,6 +277,7 @@ apply after ``rst_cfg_n``.
      - 0
      - [7:0] TX overflow, [15:8] TX underflow, [23:16] RX overflow,
        [31:24] RX underflow; sticky, set by each toggle of the lane's output
+       except while the toggle's own domain is in reset
    * - 0x100 + 8i
      - ``CORRECTED[i]``
      - RO, write clears
@@ -297,8 +301,12 @@ AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
 The port takes one read and one write at a time. A write is taken when both
-its address and its data have arrived, in either order or together, and its
-response follows in a later cycle. Each channel's valid may wait for ready, as
+its address and its data have arrived, in either order or together. The
+register changes at the end of the cycle after the later of the two
+handshakes, and that cycle is the write's cycle in the table of requests that
+meet below. The write response is valid from the cycle after. A read returns
+the register's value in the cycle of its address handshake, and its data is
+valid from the next cycle. Each channel's valid may wait for ready, as
 the protocol allows. Every ready is low while clk_cfg is in reset and for at
 most four cycles after ``rst_cfg_n`` rises.
 

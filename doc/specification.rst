@@ -296,10 +296,14 @@ The pointers cross through two-flop synchronizers, each bit bounded by a
 ``set_max_delay`` of 700 ps, below the faster clock's period.
 
 The read side starts after the synchronized write pointer shows at least
-``START_FILL = 3`` words. With the clocks frequency-locked, a word then waits
-about 5 to 6 read cycles from write to read, and the synchronized occupancy
-stays between 1 and 6 in steady state, so that neither end comes within 3
-entries of an error under phase wander of up to one cycle.
+``START_FILL = 3`` words, and then reads on its schedule without waiting again.
+From then on a word waits a fixed time from write to read, which depends on
+the phase of the two clocks at the start. The FIFO unit test, with every
+pointer bit delayed by 0 to 700 ps and the phase wandering by up to one cycle,
+measured 3.4 to 7.5 read cycles on TX and 4.4 to 8.4 clk_htx cycles on RX, and
+the read side never saw fewer than one word. With a start fill of 2 the same
+test underflowed in 5 of 30 runs, so 3 is the least safe value. On the write
+side at most 11 of the 12 entries were ever seen occupied.
 
 A write that finds the FIFO full, as seen through the synchronized read
 pointer, is an overflow; a read that finds it empty is an underflow. Either is
@@ -353,9 +357,16 @@ these effects:
        to 0; the previous samples of every count load the first synchronized
        value without counting; every AXI4-Lite ready is low during reset
 
-No port accepts a transfer while the logic behind it is in reset. An access
-presented in the first cycle after a reset ends waits until the port's ready
-rises, within four cycles of its clock, and then completes normally.
+No port accepts a transfer while the logic behind it is in reset. An AXI4-Lite
+access presented in the first cycle after a reset ends waits until the port's
+ready rises, within four cycles of its clock, and then completes normally. The
+data ports have no ready. After ``rst_hrx_n`` rises, host words are dropped
+until the TX FIFO runs again, which takes at least five and at most seven
+clk_hrx edges (two for the reset synchronizer, one for the ready flag and two
+for the other side's synchronized flag, and one for the edge at which the
+reset is first seen). Line words are taken at ``lrx_data`` in every cycle and
+simply lost while the receive side is in reset. A reset is not a FIFO error: the top
+ignores a change of an error toggle while the toggle's domain is in reset.
 
 Lane enables
 ------------
