@@ -360,11 +360,11 @@ these effects:
 No port accepts a transfer while the logic behind it is in reset. An AXI4-Lite
 access presented in the first cycle after a reset ends waits until the port's
 ready rises, within four cycles of its clock, and then completes normally. The
-data ports have no ready. After ``rst_hrx_n`` rises, host words are dropped
-until the TX FIFO runs again, which takes at least five and at most seven
-clk_hrx edges (two for the reset synchronizer, one for the ready flag and two
-for the other side's synchronized flag, and one for the edge at which the
-reset is first seen). Line words are taken at ``lrx_data`` in every cycle and
+data ports have no ready. After ``rst_hrx_n`` rises, the first host word
+that the TX FIFO takes is the one at the fifth clk_hrx edge, or at the sixth
+when the first edge misses the rise: the reset synchronizer takes two edges,
+the write side's ready flag one, and the synchronized ready flag of the read
+side two. Earlier words are dropped. Line words are taken at ``lrx_data`` in every cycle and
 simply lost while the receive side is in reset. A reset is not a FIFO error: the top
 ignores a change of an error toggle while the toggle's domain is in reset.
 
