@@ -27,3 +27,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - 6,405 / 6,626 / 6,890 cells
      - `s1 <s1_flag_candidates.rst>`_
+   * - p1
+     - lane
+     - detailed placement, ideal clocks
+     - +45.4
+     - 0
+     - not run (ideal clocks)
+     - -
+     - -
+     - 7,117 cells (64.1%)
+     - `p1 <p1_lane_placement.rst>`_
