@@ -109,8 +109,8 @@ set_input_delay 0 -clock clk_hrx [get_ports rst_hrx_n]
 set_input_delay 0 -clock clk_htx [get_ports rst_htx_n]
 
 # Each enable is a quasi-static level from the register file, caught by a two-flop synchronizer.
-# The flat 700 ps from the enable register to the first stage is split 400 ps at the top and 300 ps
-# here. The synchronizer takes either value, so there is no hold check.
+# The top bounds the wire from the enable register across the die to this pin, and 300 ps are left
+# here for the lane. The synchronizer takes either value, so there is no hold check.
 set_max_delay 300 -ignore_clock_latency -from [get_ports tx_enable] -to [get_cells u_tx_enable_sync.first_stage*]
 set_false_path -hold -from [get_ports tx_enable] -to [get_cells u_tx_enable_sync.first_stage*]
 set_max_delay 300 -ignore_clock_latency -from [get_ports rx_enable] -to [get_cells u_rx_enable_sync.first_stage*]

@@ -52,35 +52,57 @@ foreach lane {0 1 2 3 4 5 6 7} {
     set_input_delay 0 -clock clk_htx$lane [get_ports rst_htx_n\[$lane\]]
 }
 
-# Every reset is asynchronous and enters its domain through a two-flop reset synchronizer, in the
-# lane or here. From the port to a lane pin it may take 500 ps, and the lane spends another 300 ps
-# inside, less than one clk_core period in all. The synchronizer takes either value, so there is
-# no hold check.
-set_max_delay 500 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_cells u_cfg_reset_sync.stages*]
+# Resets and lane enables need no cycle bound. A reset is held for at least 16 ns and a lane enable
+# is a quasi-static level, and each lands on a two-flop synchronizer, so a finite bound that the wire
+# can meet is enough. Repeated wires in the placed top take 0.67 ps/um at SS, so one crossing of the
+# 420 um die height costs 281 ps. With 90 ps for the launch (the enable register's clock to output,
+# or the port's driver) and 100 ps for up to 150 um along the north strip, that makes 471 ps, and
+# the top's share is 500 ps.
+set crossing_share 500
+
+# The lane keeps its own 300 ps from the pin to the synchronizer. Its timing view charges that part
+# as the setup time of the pin, so a bound that ends on a lane pin is the sum of both shares.
+set lane_share 300
+set lane_pin_bound [expr {$crossing_share + $lane_share}]
+
+# resets
+# Every reset enters its domain through a two-flop reset synchronizer, in the lane or here, which
+# takes either value, so there is no hold check.
+set_max_delay $crossing_share -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_cells u_cfg_reset_sync.stages*]
 set_false_path -hold -from [get_ports rst_cfg_n] -to [get_cells u_cfg_reset_sync.stages*]
-set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_core_n rst_hrx_n* rst_htx_n*}] -to [get_pins {u_lane*/rst_core_n u_lane*/rst_hrx_n u_lane*/rst_htx_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_hrx_n* rst_htx_n*}] -to [get_pins {u_lane*/rst_core_n u_lane*/rst_hrx_n u_lane*/rst_htx_n}]
+
+# The lanes' resets are bounded to their pins.
+set lane_reset_pins [get_pins {u_lane*/rst_core_n u_lane*/rst_hrx_n u_lane*/rst_lrx_n u_lane*/rst_htx_n}]
+set_max_delay $lane_pin_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_hrx_n* rst_lrx_n* rst_htx_n*}] -to $lane_reset_pins
+set_false_path -hold -from [get_ports {rst_core_n rst_hrx_n* rst_lrx_n* rst_htx_n*}] -to $lane_reset_pins
 
 # A lane's clk_lrx reset is also watched on clk_cfg, so that the register file holds that lane's
-# counters while it lasts. Same bound and reason as for the other resets.
-set lrx_reset_ends [concat [get_pins u_lane*/rst_lrx_n] [get_cells u_regs.g_lane*.u_status_sync.u_lrx_reset_sync.first_stage*]]
-set_max_delay 500 -ignore_clock_latency -from [get_ports rst_lrx_n*] -to $lrx_reset_ends
-set_false_path -hold -from [get_ports rst_lrx_n*] -to $lrx_reset_ends
+# counters while it lasts. It has the same bound as the other resets, for the same reason.
+set lrx_reset_first_stages [get_cells u_regs.g_lane*.u_status_sync.u_lrx_reset_sync.first_stage*]
+set_max_delay $crossing_share -ignore_clock_latency -from [get_ports rst_lrx_n*] -to $lrx_reset_first_stages
+set_false_path -hold -from [get_ports rst_lrx_n*] -to $lrx_reset_first_stages
 
 # lane enables
-# Each enable is a quasi-static level on clk_cfg, caught by a two-flop synchronizer in the lane.
-# The flat 700 ps from the enable register to the first stage is split 400 ps here, up to the
-# lane pin, and 300 ps inside the lane. The synchronizer takes either value, so no hold check.
-set_max_delay 400 -ignore_clock_latency -from [get_cells {u_regs.tx_enable* u_regs.rx_enable*}] -to [get_pins {u_lane*/tx_enable u_lane*/rx_enable}]
-set_false_path -hold -from [get_cells {u_regs.tx_enable* u_regs.rx_enable*}] -to [get_pins {u_lane*/tx_enable u_lane*/rx_enable}]
+# Each enable is a quasi-static level on clk_cfg, caught by a two-flop synchronizer in the lane, and
+# gets the bound of the resets. The synchronizer takes either value, so there is no hold check.
+set enable_registers [get_cells {u_regs.tx_enable* u_regs.rx_enable*}]
+set_max_delay $lane_pin_bound -ignore_clock_latency -from $enable_registers -to [get_pins {u_lane*/tx_enable u_lane*/rx_enable}]
+set_false_path -hold -from $enable_registers -to [get_pins {u_lane*/tx_enable u_lane*/rx_enable}]
 
 # lane status
 # Locks, FIFO error toggles and the Gray event counts reach their first synchronizer stage on
 # clk_cfg within a flat 700 ps, less than any clock's period, so that a count sample is never two
-# steps off. The lane spends 300 ps of it and this level 400 ps. The lane's timing view starts these
-# paths at its clock pin, so its own clock tree (planned at 300 ps) is inside the arc, and the
-# bound here is 300 + 300 + 400 ps. The synchronizers take either value, so no hold check.
+# steps off. The lane spends up to 300 ps of it and this level 400 ps, from the lane pin to the
+# synchronizer at the east end of the lane's channel. The synchronizers take either value, so no
+# hold check.
+set status_bound 700
+
+# The lane's timing view starts these paths at its clock pin. The present view comes from the placed
+# lane with ideal clocks, so its arcs hold no tree. A view taken after the lane's clock tree carries
+# the tree's insertion delay (planned at 300 ps) inside each arc, and that delay must be added here.
+set lane_view_tree 0
+
 set lane_status [get_pins {u_lane*/tx_lock u_lane*/rx_lock u_lane*/*_toggle u_lane*/rx_*_gray*}]
 set status_first_stages [get_cells {u_regs.g_lane*.u_status_sync.u_lock_sync.first_stage* u_regs.g_lane*.u_status_sync.u_toggle_sync.first_stage* u_regs.g_lane*.u_status_sync.u_count_sync.first_stage*}]
-set_max_delay 1000 -ignore_clock_latency -through $lane_status -to $status_first_stages
+set_max_delay [expr {$status_bound + $lane_view_tree}] -ignore_clock_latency -through $lane_status -to $status_first_stages
 set_false_path -hold -through $lane_status -to $status_first_stages

@@ -14,6 +14,8 @@ UTILIZATION_TOLERANCE = 0.005
 LANES = 8
 CHANNEL_UM = 12.0
 COLUMN_UM = 5.0
+# The east end of each channel stays free for the top's synchronizers and repeaters.
+SYNCHRONIZER_END_UM = 40.0
 NORTH_STRIP_UM = 10.0
 DIE_ASPECT = 1.4
 FREE_CHANNEL_UM = 40.0
@@ -360,11 +362,28 @@ def check_top(layout, lef, check):
     check.expect(not problems, f"48 SRAMs in their runs ({len(problems)} faults"
                  + (f", first: {problems[0]})" if problems else ")"))
 
-    # register file in the north strip, port buffers in their columns
+    # register file in the north strip, except lane i's status synchronizers, which sit
+    # in the east end of the channel above lane i; port buffers in their columns
     strip = die_y1 - NORTH_STRIP_UM
-    stray = [name for name, component in layout.components.items()
-             if name.startswith("u_regs.") and component[2] < strip - 1e-6]
+    synchronizer = re.compile(r"^u_regs\.g_lane\\?\[(\d)\\?\]\.u_status_sync\.u_\w+_sync\.")
+    stray = []
+    far = []
+    for name, (_, x, y, _, _) in layout.components.items():
+        if not name.startswith("u_regs."):
+            continue
+        match = synchronizer.match(name)
+        if not match:
+            if y < strip - 1e-6:
+                stray.append(name)
+            continue
+        lane = int(match.group(1))
+        _, lane_x, lane_y, _, _ = lanes[lane]
+        channel_top = tops[lane]
+        if not (lane_y + lane_height - 1e-6 <= y <= channel_top + 1e-6
+                and x >= lane_x + lane_width - SYNCHRONIZER_END_UM - 1e-6):
+            far.append(name)
     check.expect(not stray, f"register file in the north strip ({len(stray)} cells outside)")
+    check.expect(not far, f"status synchronizers in the east end of their lane's channel ({len(far)} cells elsewhere)")
     misplaced = 0
     buffers = 0
     for name, (master, x, y, _, _) in layout.components.items():

@@ -21,6 +21,10 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The lane is a hardened partition; its views join here once it is routed.
+[[macro]]
+name = "ifec_lane"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

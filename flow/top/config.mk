@@ -43,7 +43,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/after_global_place.tcl
-export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/lane/place_repair.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/after_detail_place.tcl
 export TNS_END_PERCENT = 100
 
 export NUM_CORES = 8

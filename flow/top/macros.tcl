@@ -1,4 +1,4 @@
-# Lanes, SRAMs and the register file's region
+# Lanes, SRAMs, and the regions of the register file and status synchronizers
 
 source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] .. common sram_run.tcl]
@@ -41,16 +41,57 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 
-# The register file, with its status synchronizers, keeps to the 10 um strip
-# under the north edge. Left free, the synchronizers went to their lanes, and
-# the count adders behind them missed by 0.4 ns across the die.
+# The register file keeps to the 10 um strip under the north edge, and the
+# status synchronizers of each lane sit at the east end of the channel above
+# that lane, next to its status pins. The rest of the status logic, the count
+# adders among it, stays in the strip with the counters it feeds.
 set die [$block getDieArea]
 set strip [odb::dbRegion_create $block register_file]
 odb::dbBox_create $strip [$die xMin] [expr {8 * $lane_pitch}] [$die xMax] [$die yMax]
-set group [odb::dbGroup_create $strip register_file]
+set strip_group [odb::dbGroup_create $strip register_file]
+
+# A region keeps out every cell that is not in its group, so the synchronizers
+# get only the 10 um at the very east of the channel, about a fifth full, and
+# the rest of the free end stays open for repeaters and clock buffers.
+set synchronizer_width [expr {10 * $dbu}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set lane_box [[$block findInst u_lane$lane] getBBox]
+  set region [odb::dbRegion_create $block status_sync$lane]
+  odb::dbBox_create $region [expr {[$lane_box xMax] - $synchronizer_width}] [$lane_box yMax] \
+    [$lane_box xMax] [expr {[$lane_box yMin] + $lane_pitch}]
+  set synchronizer_groups($lane) [odb::dbGroup_create $region status_sync$lane]
+}
+
+# The flops of the ifec_sync instances move, first and second stages. The
+# database keeps the netlist's escaped brackets in these names.
+set synchronizer_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [string match u_regs.* $name] || [string match u_cfg_reset_sync.* $name] } {
-    $group addInst $inst
+  if { [regexp {^u_regs\.g_lane\\?\[(\d)\\?\]\.u_status_sync\.u_(lock|toggle|count|lrx_reset)_sync\.} $name -> lane] } {
+    $synchronizer_groups($lane) addInst $inst
+    lappend synchronizer_flops $inst
+  } elseif { [string match u_regs.* $name] || [string match u_cfg_reset_sync.* $name] } {
+    $strip_group addInst $inst
   }
 }
+puts "Status synchronizers: [llength $synchronizer_flops] flops in the channels"
+if { [llength $synchronizer_flops] != 8 * 46 } {
+  utl::error FLW 826 "expected [expr {8 * 46}] status synchronizer flops, found [llength $synchronizer_flops]"
+}
+
+# The gate in front of each flop goes with it: the inverter that the flops'
+# QN outputs need between the stages, and the AND of a synchronous reset.
+# Left free, these went to another channel and stretched the crossing.
+set synchronizer_gates 0
+foreach flop $synchronizer_flops {
+  set net [[$flop findITerm D] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if { [$iterm isOutputSignal] && ![[$driver getMaster] isBlock] && ![[$driver getMaster] isSequential]
+         && [$driver getGroup] eq "NULL" } {
+      [$flop getGroup] addInst $driver
+      incr synchronizer_gates
+    }
+  }
+}
+puts "Status synchronizers: $synchronizer_gates gates in front of them"
