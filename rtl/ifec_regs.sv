@@ -39,7 +39,10 @@ module ifec_regs
   input  logic [LANES-1:0][3:0] rx_corrected1_gray,
   input  logic [LANES-1:0][3:0] rx_uncorrectable0_gray,
   input  logic [LANES-1:0][3:0] rx_uncorrectable1_gray,
+  input  logic                  rst_core_n,
+  input  logic [LANES-1:0]      rst_hrx_n,
   input  logic [LANES-1:0]      rst_lrx_n,
+  input  logic [LANES-1:0]      rst_htx_n,
 
   input  logic                  scan_en
 );
@@ -74,6 +77,7 @@ module ifec_regs
   logic [4:0]         increments [2*LANES];
   logic [31:0]        counters [2*LANES];
   logic [31:0]        fifo_errors;
+  logic               core_running_seen;
 
   logic               address_held;
   logic [11:0]        write_address;
@@ -99,6 +103,14 @@ module ifec_regs
   logic               fifo_errors_clock;
 
   // lane status
+  // The clk_core reset is shared by every lane, so one synchronizer serves them all.
+  ifec_sync u_core_reset_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (rst_core_n),
+    .sync_out (core_running_seen)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [3:0] lane_events;
 
@@ -115,7 +127,10 @@ module ifec_regs
       .rx_corrected1_gray      (rx_corrected1_gray[lane]),
       .rx_uncorrectable0_gray  (rx_uncorrectable0_gray[lane]),
       .rx_uncorrectable1_gray  (rx_uncorrectable1_gray[lane]),
+      .rst_hrx_n               (rst_hrx_n[lane]),
       .rst_lrx_n               (rst_lrx_n[lane]),
+      .rst_htx_n               (rst_htx_n[lane]),
+      .core_running_seen       (core_running_seen),
       .tx_lock_seen            (tx_lock_seen[lane]),
       .rx_lock_seen            (rx_lock_seen[lane]),
       .error_events            (lane_events),

@@ -1,7 +1,8 @@
 // Brings one lane's status into the clk_cfg domain. Lock levels and FIFO error
 // toggles pass two-flop synchronizers, and each toggle edge becomes a one-cycle
-// event. The four Gray event counts pass a synchronizer and two more register
-// stages, and each is turned into the number of events since the previous cycle.
+// event unless the toggle's own domain is seen in reset. The four Gray event
+// counts pass a synchronizer and two more register stages, and each is turned
+// into the number of events since the previous cycle.
 module ifec_status_sync (
   input  logic       clk,
   input  logic       reset,
@@ -16,7 +17,10 @@ module ifec_status_sync (
   input  logic [3:0] rx_corrected1_gray,
   input  logic [3:0] rx_uncorrectable0_gray,
   input  logic [3:0] rx_uncorrectable1_gray,
+  input  logic       rst_hrx_n,
   input  logic       rst_lrx_n,
+  input  logic       rst_htx_n,
+  input  logic       core_running_seen,
 
   output logic       tx_lock_seen,
   output logic       rx_lock_seen,
@@ -35,8 +39,13 @@ module ifec_status_sync (
   endfunction
 
   logic [3:0]  toggles_seen;
+  logic [3:0]  toggles_delayed;
+  logic [3:0]  toggles_sampled;
   logic [3:0]  toggles_previous;
+  logic        hrx_running_seen;
   logic        lrx_running_seen;
+  logic        htx_running_seen;
+  logic [3:0]  toggle_domains_running;
   logic [15:0] counts_seen;
   logic [15:0] counts_delayed;
   logic [15:0] counts_sampled;
@@ -55,14 +64,28 @@ module ifec_status_sync (
     .sync_out ({rx_lock_seen, tx_lock_seen})
   );
 
-  // The toggle, count and lrx reset samples have no reset. They keep filling while
-  // clk_cfg is in reset, so the first sample after the reset is a true baseline
-  // and nothing is counted for it.
+  // The toggle, count and domain reset samples have no reset. They keep filling
+  // while clk_cfg is in reset, so the first sample after the reset is a true
+  // baseline and nothing is counted for it.
+  ifec_sync u_hrx_reset_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (rst_hrx_n),
+    .sync_out (hrx_running_seen)
+  );
+
   ifec_sync u_lrx_reset_sync (
     .clk      (clk),
     .reset    (1'b0),
     .async_in (rst_lrx_n),
     .sync_out (lrx_running_seen)
+  );
+
+  ifec_sync u_htx_reset_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (rst_htx_n),
+    .sync_out (htx_running_seen)
   );
 
   ifec_sync #(
@@ -83,17 +106,24 @@ module ifec_status_sync (
     .sync_out (counts_seen)
   );
 
-  // Two more stages delay the counts behind the lrx reset level, so a lane reset
-  // is always seen before its counts jump to zero.
+  // Two more stages keep the counts and toggles behind the reset levels. The lane
+  // moves them at least two periods of their own clock after the reset pin falls,
+  // and the pin reaches its first stage here within 500 ps, so the reset is seen
+  // first with more than one clk_cfg cycle to spare. A reset lasts at least 16 ns
+  // (eight clk_cfg cycles), long enough for the change to pass these four stages
+  // into the previous sample before the reset view ends.
   always_ff @(posedge clk) begin
     counts_delayed <= counts_seen;
     counts_sampled <= counts_delayed;
-    toggles_previous <= toggles_seen;
+    toggles_delayed <= toggles_seen;
+    toggles_sampled <= toggles_delayed;
+    toggles_previous <= toggles_sampled;
     binary_previous <= binary_current;
   end
 
-  // toggle edges
-  assign error_events = reset ? 4'd0 : (toggles_seen ^ toggles_previous);
+  // toggle edges, ignored during the domain's own reset
+  assign toggle_domains_running = {htx_running_seen, lrx_running_seen, core_running_seen, hrx_running_seen};
+  assign error_events = reset ? 4'd0 : ((toggles_sampled ^ toggles_previous) & toggle_domains_running);
 
   // count deltas
   for (genvar count = 0; count < 4; count++) begin : g_count

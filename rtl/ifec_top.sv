@@ -197,7 +197,10 @@ module ifec_top
     .rx_corrected1_gray     (rx_corrected1_gray),
     .rx_uncorrectable0_gray (rx_uncorrectable0_gray),
     .rx_uncorrectable1_gray (rx_uncorrectable1_gray),
+    .rst_core_n             (rst_core_n),
+    .rst_hrx_n              (rst_hrx_n),
     .rst_lrx_n              (rst_lrx_n),
+    .rst_htx_n              (rst_htx_n),
     .scan_en                (scan_en)
   );
 
@@ -1337,7 +1340,7 @@ module ifec_top
     .rdata (rx_mem126_rdata[7])
   );
 
-  // The chains are stitched in the netlist, which drives these outputs.
-  assign scan_out = '0;
+  // Chains 0 to 191 come from the lanes; the top's own three are stitched in the netlist.
+  assign scan_out = {{TOP_SCAN_CHAINS{1'b0}}, lane_scan_out};
 
 endmodule

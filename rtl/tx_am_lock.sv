@@ -144,13 +144,15 @@ module tx_am_lock
   end
 
   // A word shifted by an offset that changes at the same edge is stale: the lock skips it.
+  // At offset 0 the aligned word is the new word alone, so the first take after a FIFO
+  // start is already complete; other offsets need the previous word as well.
   always_ff @(posedge clk) begin
     if (reset) begin
       held_primed <= 1'b0;
       aligned_present <= 1'b0;
     end else begin
       held_primed <= fifo_running && (held_primed || fifo_read_take);
-      aligned_present <= fifo_read_take && held_primed && !offset_changing;
+      aligned_present <= fifo_read_take && (held_primed || shift_symbols == OFFSET_ZERO_SHIFT) && !offset_changing;
     end
   end
 

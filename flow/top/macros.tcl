@@ -67,7 +67,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set synchronizer_flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [regexp {^u_regs\.g_lane\\?\[(\d)\\?\]\.u_status_sync\.u_(lock|toggle|count|lrx_reset)_sync\.} $name -> lane] } {
+  if { [regexp {^u_regs\.g_lane\\?\[(\d)\\?\]\.u_status_sync\.u_(lock|toggle|count|lrx_reset|hrx_reset|htx_reset)_sync\.} $name -> lane] } {
     $synchronizer_groups($lane) addInst $inst
     lappend synchronizer_flops $inst
   } elseif { [string match u_regs.* $name] || [string match u_cfg_reset_sync.* $name] } {
@@ -75,8 +75,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Status synchronizers: [llength $synchronizer_flops] flops in the channels"
-if { [llength $synchronizer_flops] != 8 * 46 } {
-  utl::error FLW 826 "expected [expr {8 * 46}] status synchronizer flops, found [llength $synchronizer_flops]"
+if { [llength $synchronizer_flops] != 8 * 50 } {
+  utl::error FLW 826 "expected [expr {8 * 50}] status synchronizer flops, found [llength $synchronizer_flops]"
 }
 
 # The gate in front of each flop goes with it: the inverter that the flops'
