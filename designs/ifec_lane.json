@@ -76,12 +76,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ppm",
-      "+test=offset",
-      "+test=resets",
-      "+test=fifo",
-      "+test=decoder",
-      "+test=axi"
+      "+test=scenarios"
     ],
     "timescale": "1ns/1ps",
     "files": [
@@ -91,7 +86,7 @@
       "rtl/ifec_top.sv",
       "sim/fakeregfile_64x64.sv",
       "sim/fakeregfile_128x64.sv",
-      "tb/ifec_tb_model_pkg.sv",
+      "tb/ifec_tb_checker_pkg.sv",
       "tb/ifec_tb_pkg.sv",
       "tb/ifec_tb_axi.sv",
       "tb/ifec_tb_lane.sv",

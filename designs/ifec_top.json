@@ -195,16 +195,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ppm",
-      "+test=offset",
-      "+test=resets",
-      "+test=fifo",
-      "+test=decoder",
-      "+test=axi"
+      "+test=scenarios"
     ],
     "timescale": "1ns/1ps",
     "files": [
-      "tb/ifec_tb_model_pkg.sv",
+      "tb/ifec_tb_checker_pkg.sv",
       "tb/ifec_tb_pkg.sv",
       "tb/ifec_tb_axi.sv",
       "tb/ifec_tb_lane.sv",
@@ -214,6 +209,7 @@
   "spec": "doc/specification.rst",
   "model": "model/ifec_model.py",
   "macros": [
+    "ifec_lane",
     "fakeregfile_64x64",
     "fakeregfile_128x64"
   ],

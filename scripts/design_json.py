@@ -87,7 +87,7 @@ def main():
         "bench": dict(bench, files=bench_files()),
         "spec": "doc/specification.rst",
         "model": "model/ifec_model.py",
-        "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+        "macros": ["ifec_lane", "fakeregfile_64x64", "fakeregfile_128x64"],
         "platform": "asap7",
         "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/ifec_top_func.sdc"]},
         "goal": None,

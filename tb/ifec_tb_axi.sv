@@ -1,0 +1,294 @@
+// AXI4-Lite master on clk_cfg with handshake cycle records and response checks
+module ifec_tb_axi
+  import ifec_tb_pkg::*;
+(
+  input  logic        clk_cfg,
+  input  logic        rst_cfg_n,
+  output logic [11:0] s_axi_awaddr,
+  output logic        s_axi_awvalid,
+  input  logic        s_axi_awready,
+  output logic [31:0] s_axi_wdata,
+  output logic [3:0]  s_axi_wstrb,
+  output logic        s_axi_wvalid,
+  input  logic        s_axi_wready,
+  input  logic [1:0]  s_axi_bresp,
+  input  logic        s_axi_bvalid,
+  output logic        s_axi_bready,
+  output logic [11:0] s_axi_araddr,
+  output logic        s_axi_arvalid,
+  input  logic        s_axi_arready,
+  input  logic [31:0] s_axi_rdata,
+  input  logic [1:0]  s_axi_rresp,
+  input  logic        s_axi_rvalid,
+  output logic        s_axi_rready
+);
+
+  // clk_cfg edge number, read at a rising edge before it counts that edge
+  longint edge_count;
+  int reset_edges;
+  bit response_delays;
+  int response_seed;
+
+  // last transfer
+  longint ar_edge;
+  longint aw_edge;
+  longint w_edge;
+  longint r_edge;
+  longint b_edge;
+
+  initial begin
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  end
+
+  always @(posedge clk_cfg) begin
+    edge_count <= edge_count + 1;
+    if (!rst_cfg_n) begin
+      reset_edges <= reset_edges + 1;
+    end else begin
+      reset_edges <= 0;
+    end
+    if (!rst_cfg_n && reset_edges >= 3 && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      bench_fail("AXI: a ready is high while rst_cfg_n is low");
+    end
+  end
+
+  task automatic wait_edges(input int count);
+    repeat (count) @(negedge clk_cfg);
+  endtask
+
+  // return at the falling edge before the rising edge recorded as "target", or the next one
+  task automatic wait_for_edge(input longint target);
+    @(negedge clk_cfg);
+    while (edge_count < target) begin
+      @(negedge clk_cfg);
+    end
+  endtask
+
+  function automatic int response_delay();
+    if (!response_delays) begin
+      return 0;
+    end
+    response_seed++;
+    return int'(mix64(64'(response_seed)) % 3);
+  endfunction
+
+  task automatic address_read(input logic [11:0] address, input int delay);
+    repeat (delay) @(negedge clk_cfg);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    forever begin
+      @(posedge clk_cfg);
+      if (s_axi_arready) begin
+        ar_edge = edge_count;
+        break;
+      end
+    end
+    @(negedge clk_cfg);
+    s_axi_arvalid = 1'b0;
+  endtask
+
+  task automatic address_write(input logic [11:0] address, input int delay);
+    repeat (delay) @(negedge clk_cfg);
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    forever begin
+      @(posedge clk_cfg);
+      if (s_axi_awready) begin
+        aw_edge = edge_count;
+        break;
+      end
+    end
+    @(negedge clk_cfg);
+    s_axi_awvalid = 1'b0;
+  endtask
+
+  task automatic data_write(input logic [31:0] data, input logic [3:0] strobes, input int delay);
+    repeat (delay) @(negedge clk_cfg);
+    s_axi_wdata = data;
+    s_axi_wstrb = strobes;
+    s_axi_wvalid = 1'b1;
+    forever begin
+      @(posedge clk_cfg);
+      if (s_axi_wready) begin
+        w_edge = edge_count;
+        break;
+      end
+    end
+    @(negedge clk_cfg);
+    s_axi_wvalid = 1'b0;
+  endtask
+
+  // responses, with the master's ready held back a few cycles when asked
+  task automatic take_read_response(output logic [31:0] data, output logic [1:0] response);
+    int delay;
+    logic [33:0] held;
+    delay = response_delay();
+    forever begin
+      @(posedge clk_cfg);
+      if (s_axi_rvalid) begin
+        break;
+      end
+    end
+    held = {s_axi_rresp, s_axi_rdata};
+    repeat (delay) begin
+      @(posedge clk_cfg);
+      if (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != held) begin
+        bench_fail("AXI: read response changed before the master took it");
+      end
+    end
+    @(negedge clk_cfg);
+    s_axi_rready = 1'b1;
+    @(posedge clk_cfg);
+    if (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != held) begin
+      bench_fail("AXI: read response changed before the master took it");
+    end
+    r_edge = edge_count;
+    data = s_axi_rdata;
+    response = s_axi_rresp;
+    @(negedge clk_cfg);
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic take_write_response(output logic [1:0] response);
+    int delay;
+    logic [1:0] held;
+    delay = response_delay();
+    forever begin
+      @(posedge clk_cfg);
+      if (s_axi_bvalid) begin
+        break;
+      end
+    end
+    held = s_axi_bresp;
+    repeat (delay) begin
+      @(posedge clk_cfg);
+      if (!s_axi_bvalid || s_axi_bresp != held) begin
+        bench_fail("AXI: write response changed before the master took it");
+      end
+    end
+    @(negedge clk_cfg);
+    s_axi_bready = 1'b1;
+    @(posedge clk_cfg);
+    if (!s_axi_bvalid || s_axi_bresp != held) begin
+      bench_fail("AXI: write response changed before the master took it");
+    end
+    b_edge = edge_count;
+    response = s_axi_bresp;
+    @(negedge clk_cfg);
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    read_at(-1, address, data, response);
+  endtask
+
+  task automatic read_at(input longint at_edge, input logic [11:0] address, output logic [31:0] data,
+                         output logic [1:0] response);
+    wait_for_edge(at_edge);
+    fork
+      address_read(address, 0);
+      take_read_response(data, response);
+    join
+    if (r_edge <= ar_edge) begin
+      bench_fail("AXI: read data in the cycle of its address");
+    end
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                       output logic [1:0] response);
+    write_split(address, data, strobes, 0, 0, response);
+  endtask
+
+  // address and data apart by a number of cycles, either first
+  task automatic write_split(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                             input int address_delay, input int data_delay, output logic [1:0] response);
+    write_at(-1, address, data, strobes, address_delay, data_delay, response);
+  endtask
+
+  task automatic write_at(input longint at_edge, input logic [11:0] address, input logic [31:0] data,
+                          input logic [3:0] strobes, input int address_delay, input int data_delay,
+                          output logic [1:0] response);
+    wait_for_edge(at_edge);
+    fork
+      address_write(address, address_delay);
+      data_write(data, strobes, data_delay);
+      take_write_response(response);
+    join
+    if (b_edge <= aw_edge || b_edge <= w_edge) begin
+      bench_fail("AXI: write response before both address and data were taken");
+    end
+  endtask
+
+  // a read and a write presented together
+  task automatic read_and_write(input longint at_edge, input logic [11:0] read_address,
+                                input logic [11:0] write_address, input logic [31:0] data,
+                                input logic [3:0] strobes, output logic [31:0] read_data,
+                                output logic [1:0] read_response, output logic [1:0] write_response_code);
+    wait_for_edge(at_edge);
+    fork
+      address_read(read_address, 0);
+      take_read_response(read_data, read_response);
+      address_write(write_address, 0);
+      data_write(data, strobes, 0);
+      take_write_response(write_response_code);
+    join
+  endtask
+
+  // A write, then a read whose address is taken "lag" cycles after the later of the write's
+  // address and data handshakes. With lag 1 the read falls in the write's own cycle.
+  task automatic write_then_read(input longint at_edge, input int lag, input logic [11:0] read_address,
+                                 input logic [11:0] write_address, input logic [31:0] data,
+                                 input logic [3:0] strobes, output logic [31:0] read_data,
+                                 output logic [1:0] read_response, output logic [1:0] write_response_code);
+    wait_for_edge(at_edge);
+    aw_edge = -1;
+    w_edge = -1;
+    fork
+      address_write(write_address, 0);
+      data_write(data, strobes, 0);
+      take_write_response(write_response_code);
+      begin
+        wait (aw_edge >= 0 && w_edge >= 0);
+        fork
+          address_read(read_address, lag);
+          take_read_response(read_data, read_response);
+        join
+      end
+    join
+    if (ar_edge != ((aw_edge > w_edge) ? aw_edge : w_edge) + lag) begin
+      bench_fail($sformatf("AXI: read meant for %0d cycles after the write's handshakes (%0d, %0d) taken in cycle %0d",
+                           lag, aw_edge, w_edge, ar_edge));
+    end
+  endtask
+
+  // read and check, with the expected response
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected,
+                             input logic [1:0] expected_response, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    read(address, data, response);
+    if (response != expected_response || data != expected) begin
+      bench_fail($sformatf("AXI: %s read of 0x%03h gave %08h resp %0d, expected %08h resp %0d", what, address, data,
+                           response, expected, expected_response));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                              input logic [1:0] expected_response, input string what);
+    logic [1:0] response;
+    write(address, data, strobes, response);
+    if (response != expected_response) begin
+      bench_fail($sformatf("AXI: %s write of 0x%03h gave resp %0d, expected %0d", what, address, response,
+                           expected_response));
+    end
+  endtask
+
+endmodule

@@ -1,0 +1,1094 @@
+// Top-level testbench of ifec_top: all eight lanes, the register file and the resets
+module ifec_top_tb;
+  import ifec_tb_pkg::*;
+  import ifec_tb_checker_pkg::*;
+
+  // dispatch a call to the agent of a lane chosen at run time
+`define ON_LANE(lane, call) \
+  case (lane) \
+    0: u_lane0.call; \
+    1: u_lane1.call; \
+    2: u_lane2.call; \
+    3: u_lane3.call; \
+    4: u_lane4.call; \
+    5: u_lane5.call; \
+    6: u_lane6.call; \
+    default: u_lane7.call; \
+  endcase
+
+  logic         clk_core;
+  logic         clk_cfg;
+  logic         rst_core_n;
+  logic         rst_cfg_n;
+  logic [7:0]   clk_hrx;
+  logic [7:0]   clk_lrx;
+  logic [7:0]   clk_htx;
+  logic [7:0]   rst_hrx_n;
+  logic [7:0]   rst_lrx_n;
+  logic [7:0]   rst_htx_n;
+  logic [199:0] hrx_data [LANES];
+  logic [7:0]   hrx_valid;
+  logic [199:0] htx_data [LANES];
+  logic [7:0]   htx_valid;
+  logic [199:0] ltx_data [LANES];
+  logic [199:0] lrx_data [LANES];
+  logic [99:0]  lrx_flag [LANES];
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [194:0] scan_out;
+
+  ifec_top dut (
+    .clk_core      (clk_core),
+    .clk_cfg       (clk_cfg),
+    .clk_hrx       (clk_hrx),
+    .clk_lrx       (clk_lrx),
+    .clk_htx       (clk_htx),
+    .rst_core_n    (rst_core_n),
+    .rst_cfg_n     (rst_cfg_n),
+    .rst_hrx_n     (rst_hrx_n),
+    .rst_lrx_n     (rst_lrx_n),
+    .rst_htx_n     (rst_htx_n),
+    .hrx0_data     (hrx_data[0]),
+    .hrx0_valid    (hrx_valid[0]),
+    .hrx1_data     (hrx_data[1]),
+    .hrx1_valid    (hrx_valid[1]),
+    .hrx2_data     (hrx_data[2]),
+    .hrx2_valid    (hrx_valid[2]),
+    .hrx3_data     (hrx_data[3]),
+    .hrx3_valid    (hrx_valid[3]),
+    .hrx4_data     (hrx_data[4]),
+    .hrx4_valid    (hrx_valid[4]),
+    .hrx5_data     (hrx_data[5]),
+    .hrx5_valid    (hrx_valid[5]),
+    .hrx6_data     (hrx_data[6]),
+    .hrx6_valid    (hrx_valid[6]),
+    .hrx7_data     (hrx_data[7]),
+    .hrx7_valid    (hrx_valid[7]),
+    .htx0_data     (htx_data[0]),
+    .htx0_valid    (htx_valid[0]),
+    .htx1_data     (htx_data[1]),
+    .htx1_valid    (htx_valid[1]),
+    .htx2_data     (htx_data[2]),
+    .htx2_valid    (htx_valid[2]),
+    .htx3_data     (htx_data[3]),
+    .htx3_valid    (htx_valid[3]),
+    .htx4_data     (htx_data[4]),
+    .htx4_valid    (htx_valid[4]),
+    .htx5_data     (htx_data[5]),
+    .htx5_valid    (htx_valid[5]),
+    .htx6_data     (htx_data[6]),
+    .htx6_valid    (htx_valid[6]),
+    .htx7_data     (htx_data[7]),
+    .htx7_valid    (htx_valid[7]),
+    .ltx0_data     (ltx_data[0]),
+    .ltx1_data     (ltx_data[1]),
+    .ltx2_data     (ltx_data[2]),
+    .ltx3_data     (ltx_data[3]),
+    .ltx4_data     (ltx_data[4]),
+    .ltx5_data     (ltx_data[5]),
+    .ltx6_data     (ltx_data[6]),
+    .ltx7_data     (ltx_data[7]),
+    .lrx0_data     (lrx_data[0]),
+    .lrx0_flag     (lrx_flag[0]),
+    .lrx1_data     (lrx_data[1]),
+    .lrx1_flag     (lrx_flag[1]),
+    .lrx2_data     (lrx_data[2]),
+    .lrx2_flag     (lrx_flag[2]),
+    .lrx3_data     (lrx_data[3]),
+    .lrx3_flag     (lrx_flag[3]),
+    .lrx4_data     (lrx_data[4]),
+    .lrx4_flag     (lrx_flag[4]),
+    .lrx5_data     (lrx_data[5]),
+    .lrx5_flag     (lrx_flag[5]),
+    .lrx6_data     (lrx_data[6]),
+    .lrx6_flag     (lrx_flag[6]),
+    .lrx7_data     (lrx_data[7]),
+    .lrx7_flag     (lrx_flag[7]),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  // lane agents
+`define LANE_AGENT(index) \
+  ifec_tb_lane #(.LANE(index)) u_lane``index ( \
+    .clk_core   (clk_core), \
+    .rst_core_n (rst_core_n), \
+    .clk_hrx    (clk_hrx[index]), \
+    .clk_lrx    (clk_lrx[index]), \
+    .clk_htx    (clk_htx[index]), \
+    .rst_hrx_n  (rst_hrx_n[index]), \
+    .rst_lrx_n  (rst_lrx_n[index]), \
+    .rst_htx_n  (rst_htx_n[index]), \
+    .hrx_data   (hrx_data[index]), \
+    .hrx_valid  (hrx_valid[index]), \
+    .ltx_data   (ltx_data[index]), \
+    .lrx_data   (lrx_data[index]), \
+    .lrx_flag   (lrx_flag[index]), \
+    .htx_data   (htx_data[index]), \
+    .htx_valid  (htx_valid[index]) \
+  );
+
+  `LANE_AGENT(0)
+  `LANE_AGENT(1)
+  `LANE_AGENT(2)
+  `LANE_AGENT(3)
+  `LANE_AGENT(4)
+  `LANE_AGENT(5)
+  `LANE_AGENT(6)
+  `LANE_AGENT(7)
+
+  ifec_tb_axi u_axi (
+    .clk_cfg       (clk_cfg),
+    .rst_cfg_n     (rst_cfg_n),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // clk_core and clk_cfg, divided by two at the pin
+
+  real core_period = 0.8889;
+  real clock_origin = 1.0;
+  bit clocks_running;
+
+  function automatic real now();
+    return $realtime / 1ns;
+  endfunction
+
+  task automatic wait_until(input real target);
+    real delta;
+    delta = target - now();
+    if (delta > 0.0) begin
+      #(delta * 1ns);
+    end
+  endtask
+
+  initial begin : core_clock
+    real edge_time;
+    bit second;
+    clk_core = 1'b0;
+    clk_cfg = 1'b0;
+    wait (clocks_running);
+    edge_time = clock_origin;
+    forever begin
+      wait_until(edge_time);
+      clk_core = 1'b1;
+      clk_cfg = ~second;
+      second = ~second;
+      wait_until(edge_time + 0.5 * core_period);
+      clk_core = 1'b0;
+      edge_time = edge_time + core_period;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // run state
+
+  string test_name;
+  logic [31:0] expected_fifo_errors;
+  logic [15:0] lock_status_mask = 16'hFFFF;
+  real watchdog_ns;
+  bit run_started;
+
+  initial begin : watchdog
+    real limit;
+    wait (run_started);
+    limit = watchdog_ns;
+    if ($value$plusargs("watchdog_ns=%f", limit)) begin
+      bench_note($sformatf("watchdog at %0.1f ns", limit));
+    end
+    #(limit * 1ns);
+    bench_fail($sformatf("watchdog: run %s did not finish in %0.1f ns", test_name, limit));
+    $finish;
+  end
+
+  function automatic ifec_tb_lane_checker lane_model(input int lane);
+    case (lane)
+      0: return u_lane0.model;
+      1: return u_lane1.model;
+      2: return u_lane2.model;
+      3: return u_lane3.model;
+      4: return u_lane4.model;
+      5: return u_lane5.model;
+      6: return u_lane6.model;
+      default: return u_lane7.model;
+    endcase
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // case files
+
+  task automatic load_case(input int slot, input string name);
+    string folder;
+    string key;
+    int value;
+    int handle;
+    int fields;
+    int base;
+    folder = {"tests/cases/", name, "/"};
+    base = slot * CASE_WORDS;
+    case_name[slot] = name;
+    handle = $fopen({folder, "meta.txt"}, "r");
+    if (handle == 0) begin
+      bench_fail($sformatf("case %s: cannot open %smeta.txt", name, folder));
+      return;
+    end
+    while (!$feof(handle)) begin
+      fields = $fscanf(handle, "%s %d\n", key, value);
+      if (fields != 2) begin
+        break;
+      end
+      case (key)
+        "tx_first_marker": case_tx_first_marker[slot] = value;
+        "tx_offset": case_tx_offset[slot] = value;
+        "tx_lock_word": case_tx_lock_word[slot] = value;
+        "host_in_words": case_host_in_words[slot] = value;
+        "line_out_words": case_line_out_words[slot] = value;
+        "rx_offset": case_rx_offset[slot] = value;
+        "rx_lock_word": case_rx_lock_word[slot] = value;
+        "line_in_words": case_line_in_words[slot] = value;
+        "host_out_words": case_host_out_words[slot] = value;
+        "corrected": case_corrected[slot] = value;
+        "uncorrectable": case_uncorrectable[slot] = value;
+        "flag_candidates": case_flag_candidates[slot] = value;
+        default: ;
+      endcase
+    end
+    $fclose(handle);
+    if (case_host_in_words[slot] <= 0 || case_host_in_words[slot] > CASE_WORDS || case_line_in_words[slot] <= 0 ||
+        case_line_in_words[slot] > CASE_WORDS || case_line_out_words[slot] > CASE_WORDS ||
+        case_host_out_words[slot] > CASE_WORDS) begin
+      bench_fail($sformatf("case %s: word counts in meta.txt missing or too large", name));
+      return;
+    end
+    $readmemh({folder, "host_in.hex"}, case_host_in, base, base + case_host_in_words[slot] - 1);
+    $readmemh({folder, "line_out.hex"}, case_line_out, base, base + case_line_out_words[slot] - 1);
+    $readmemh({folder, "line_out_precoded.hex"}, case_line_out_precoded, base, base + case_line_out_words[slot] - 1);
+    $readmemh({folder, "line_in.hex"}, case_line_in, base, base + case_line_in_words[slot] - 1);
+    $readmemh({folder, "host_out.hex"}, case_host_out, base, base + case_host_out_words[slot] - 1);
+    bench_note($sformatf("case %s: TX lock at host word %0d (offset %0d), RX lock at line word %0d (offset %0d)",
+                         name, case_tx_lock_word[slot], case_tx_offset[slot], case_rx_lock_word[slot],
+                         case_rx_offset[slot]));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // common steps
+
+  // clk_hrx and clk_htx phases spread over the lanes
+  task automatic configure_lane_clocks(input int lane, input real ppm);
+    real hrx_phase;
+    real lrx_phase;
+    real htx_phase;
+    hrx_phase = core_period * 18.0 / 17.0 * (real'((lane * 5) % 8) + 0.5) / 8.0;
+    lrx_phase = core_period * (real'(lane) + 0.25) / 8.0;
+    htx_phase = core_period * 18.0 / 17.0 * (real'((lane * 3) % 8) + 0.75) / 8.0;
+    `ON_LANE(lane, configure_clocks(core_period, hrx_phase, lrx_phase, htx_phase, ppm))
+  endtask
+
+  function automatic void lane_from_case(input int lane, input int slot);
+    lane_model(lane).use_case(slot);
+    lane_model(lane).configure_tx_file();
+    lane_model(lane).configure_rx_file();
+  endfunction
+
+  function automatic void lane_generated(input int lane);
+    lane_model(lane).configure_tx_generated(6 + 3 * lane, 0);
+    lane_model(lane).configure_rx_generated(8 + 3 * lane, 0);
+  endfunction
+
+  // all domains in reset for 20 ns with clocks running, then FLAG_CANDIDATES from CONFIG
+  task automatic power_on();
+    logic [31:0] data;
+    logic [1:0] response;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      `ON_LANE(lane, set_resets(1'b0))
+    end
+    clocks_running = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      `ON_LANE(lane, start_clocks(clock_origin))
+    end
+    #(20ns);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      `ON_LANE(lane, set_resets(1'b1))
+    end
+    repeat (8) @(posedge clk_cfg);
+    u_axi.read(ADDR_CONFIG, data, response);
+    flag_candidates = int'(data[11:8]);
+    bench_note($sformatf("CONFIG %08h, FLAG_CANDIDATES %0d", data, flag_candidates));
+    for (int slot = 0; slot < CASE_SLOTS; slot++) begin
+      if (case_name[slot] != "" && case_flag_candidates[slot] != flag_candidates) begin
+        bench_fail($sformatf("CONFIG gives FLAG_CANDIDATES %0d, case %s was made with %0d", flag_candidates,
+                             case_name[slot], case_flag_candidates[slot]));
+      end
+    end
+  endtask
+
+  task automatic start_all_traffic();
+    fork
+      u_lane0.start_traffic();
+      u_lane1.start_traffic();
+      u_lane2.start_traffic();
+      u_lane3.start_traffic();
+      u_lane4.start_traffic();
+      u_lane5.start_traffic();
+      u_lane6.start_traffic();
+      u_lane7.start_traffic();
+    join
+  endtask
+
+  // wait until each lane in the mask has locked both directions more often than before
+  task automatic wait_locks(input logic [7:0] tx_mask, input logic [7:0] rx_mask, input int tx_before [LANES],
+                            input int rx_before [LANES], input real timeout_ns, input string what);
+    real limit;
+    bit done;
+    limit = now() + timeout_ns;
+    forever begin
+      done = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((tx_mask[lane] && tx_starts[lane] <= tx_before[lane]) ||
+            (rx_mask[lane] && rx_starts[lane] <= rx_before[lane])) begin
+          done = 1'b0;
+        end
+      end
+      if (done) begin
+        break;
+      end
+      if (now() > limit) begin
+        bench_fail($sformatf("%s: TX lanes %08b and RX lanes %08b did not lock within %0.1f ns", what, tx_mask,
+                             rx_mask, timeout_ns));
+        return;
+      end
+      repeat (8) @(posedge clk_cfg);
+    end
+  endtask
+
+  // wait until the lanes in the masks carry checked data with no relock outstanding
+  task automatic wait_settled(input logic [7:0] tx_mask, input logic [7:0] rx_mask, input real timeout_ns,
+                              input string what);
+    real limit;
+    bit done;
+    limit = now() + timeout_ns;
+    forever begin
+      done = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ((tx_mask[lane] && !lane_model(lane).tx_settled()) || (rx_mask[lane] && !lane_model(lane).rx_settled())) begin
+          done = 1'b0;
+        end
+      end
+      if (done) begin
+        break;
+      end
+      if (now() > limit) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (tx_mask[lane] && !lane_model(lane).tx_settled()) begin
+            bench_fail($sformatf("%s: lane %0d TX not locked within %0.1f ns (expected marker at host word %0d)", what,
+                                 lane, timeout_ns, lane_model(lane).tx_expected_lock));
+          end
+          if (rx_mask[lane] && !lane_model(lane).rx_settled()) begin
+            bench_fail($sformatf("%s: lane %0d RX not locked within %0.1f ns (expected marker at line word %0d)", what,
+                                 lane, timeout_ns, lane_model(lane).rx_expected_lock));
+          end
+        end
+        return;
+      end
+      repeat (8) @(posedge clk_cfg);
+    end
+  endtask
+
+  // wait until the case lanes have been checked against every expected word of their files
+  task automatic wait_case_words(input logic [7:0] tx_mask, input logic [7:0] rx_mask, input real timeout_ns);
+    real limit;
+    bit done;
+    int slot;
+    limit = now() + timeout_ns;
+    forever begin
+      done = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = lane_model(lane).case_slot;
+        if ((tx_mask[lane] && tx_checked[lane] < case_line_out_words[slot]) ||
+            (rx_mask[lane] && rx_checked[lane] < case_host_out_words[slot])) begin
+          done = 1'b0;
+        end
+      end
+      if (done) begin
+        break;
+      end
+      if (now() > limit) begin
+        bench_fail($sformatf("TX lanes %08b, RX lanes %08b: not every expected word of the case was seen", tx_mask,
+                             rx_mask));
+        return;
+      end
+      repeat (8) @(posedge clk_cfg);
+    end
+  endtask
+
+  // the bench model against meta.txt, for the case lanes
+  function automatic void check_model_against_case(input int lane);
+    int slot;
+    slot = lane_model(lane).case_slot;
+    if (lane_model(lane).total_corrected != case_corrected[slot] ||
+        lane_model(lane).total_uncorrectable != case_uncorrectable[slot]) begin
+      bench_fail($sformatf("lane %0d: bench model counts %0d corrected, %0d uncorrectable, %s meta.txt %0d and %0d",
+                           lane, lane_model(lane).total_corrected, lane_model(lane).total_uncorrectable,
+                           case_name[slot], case_corrected[slot], case_uncorrectable[slot]));
+    end
+  endfunction
+
+  // counters against the lane models, exactly; the lines must have been quiet for a while
+  task automatic check_counters(input string when_text, input logic [7:0] mask = 8'hFF);
+    logic [31:0] data;
+    logic [1:0] response;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!mask[lane]) begin
+        continue;
+      end
+      u_axi.read(ADDR_CORRECTED + 12'(8 * lane), data, response);
+      if (response != RESP_OKAY || longint'(data) != lane_model(lane).model_corrected) begin
+        bench_fail($sformatf("%s: CORRECTED[%0d] reads %0d resp %0d, expected %0d", when_text, lane, data, response,
+                             lane_model(lane).model_corrected));
+      end
+      u_axi.read(ADDR_UNCORRECTABLE + 12'(8 * lane), data, response);
+      if (response != RESP_OKAY || longint'(data) != lane_model(lane).model_uncorrectable) begin
+        bench_fail($sformatf("%s: UNCORRECTABLE[%0d] reads %0d resp %0d, expected %0d", when_text, lane, data,
+                             response, lane_model(lane).model_uncorrectable));
+      end
+    end
+  endtask
+
+  task automatic check_fifo_errors(input string when_text);
+    u_axi.expect_read(ADDR_FIFO_ERRORS, expected_fifo_errors, RESP_OKAY, when_text);
+  endtask
+
+  task automatic check_lock_status(input logic [15:0] expected, input logic [15:0] mask, input string when_text);
+    logic [31:0] data;
+    logic [1:0] response;
+    u_axi.read(ADDR_LOCK_STATUS, data, response);
+    if (response != RESP_OKAY || data[31:16] != 16'd0 || (data[15:0] & mask) != (expected & mask)) begin
+      bench_fail($sformatf("%s reads %08h resp %0d, expected %04h in bits %04h", when_text, data, response, expected,
+                           mask));
+    end
+  endtask
+
+  function automatic void clear_all_model_counts();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model(lane).clear_model_counts();
+    end
+  endfunction
+
+  // end of every run
+  task automatic finish_run();
+    wait_cycles(150);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model(lane).final_check();
+    end
+    check_counters("end of run");
+    check_lock_status(16'hFFFF, lock_status_mask, "end of run LOCK_STATUS");
+    check_fifo_errors("end of run FIFO_ERRORS");
+    if (test_name == "workload") begin
+      $display("FIGURE words_per_kcycle %0d", fewest_words_per_kcycle);
+      $display("FIGURE tx_latency_cycles %0.2f", worst_tx_latency);
+      $display("FIGURE rx_latency_cycles %0.2f", worst_rx_latency);
+      $display("FIGURE decoder_occupancy_pct %0.1f",
+               100.0 * real'(decoded_codewords) / (2.0 * real'(decoder_lrx_cycles > 0 ? decoder_lrx_cycles : 1)));
+      if (throughput_windows == 0 || fewest_words_per_kcycle < 1000) begin
+        bench_fail($sformatf("throughput %0d words per 1,000 cycles over %0d windows", fewest_words_per_kcycle,
+                             throughput_windows));
+      end
+    end else begin
+      bench_note($sformatf("worst latency of the undisturbed lanes: TX %0.2f, RX %0.2f cycles", worst_tx_latency,
+                           worst_rx_latency));
+    end
+    if (worst_tx_latency > real'(TX_LATENCY_LIMIT)) begin
+      bench_fail($sformatf("transmit latency %0.2f cycles over the limit of %0d", worst_tx_latency, TX_LATENCY_LIMIT));
+    end
+    if (worst_rx_latency > real'(RX_LATENCY_LIMIT)) begin
+      bench_fail($sformatf("receive latency %0.2f cycles over the limit of %0d", worst_rx_latency, RX_LATENCY_LIMIT));
+    end
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d checks failed", fail_count);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets of the top domains, at least 16 ns with clocks running
+
+  task automatic pulse_core_reset();
+    int cycles;
+    int held;
+    cycles = int'($ceil(16.0 / core_period));
+    held = int'($ceil(real'(cycles) * 17.0 / 18.0)) + 2;
+    @(negedge clk_core);
+    #(0.05ns);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model(lane).core_reset_begin(held);
+    end
+    rst_core_n = 1'b0;
+    bench_note("rst_core_n asserted");
+    repeat (cycles) @(negedge clk_core);
+    #(0.05ns);
+    rst_core_n = 1'b1;
+    wait_cycles(2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model(lane).core_reset_end();
+    end
+  endtask
+
+  // a read presented in the first cycle after rst_cfg_n rises is taken within four more cycles
+  task automatic pulse_cfg_reset_with_read();
+    int cycles;
+    longint release_edge;
+    logic [31:0] data;
+    logic [1:0] response;
+    cycles = int'($ceil(16.0 / (2.0 * core_period)));
+    @(negedge clk_cfg);
+    #(0.05ns);
+    rst_cfg_n = 1'b0;
+    bench_note("rst_cfg_n asserted");
+    repeat (cycles) @(negedge clk_cfg);
+    #(0.05ns);
+    rst_cfg_n = 1'b1;
+    release_edge = u_axi.edge_count;
+    u_axi.read_at(release_edge, ADDR_TX_ENABLE, data, response);
+    if (u_axi.ar_edge > release_edge + 4) begin
+      bench_fail($sformatf("AXI: read presented in the first cycle after rst_cfg_n taken in cycle %0d",
+                           u_axi.ar_edge - release_edge + 1));
+    end
+    if (response != RESP_OKAY || data != 32'h000000FF) begin
+      bench_fail($sformatf("TX_ENABLE right after rst_cfg_n reads %08h resp %0d", data, response));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // register file
+
+  task automatic check_reset_values(input string when_text);
+    u_axi.expect_read(ADDR_IDENT, IDENT_VALUE, RESP_OKAY, when_text);
+    u_axi.expect_read(ADDR_CONFIG, CONFIG_VALUE, RESP_OKAY, when_text);
+    u_axi.expect_read(ADDR_TX_ENABLE, 32'h000000FF, RESP_OKAY, when_text);
+    u_axi.expect_read(ADDR_RX_ENABLE, 32'h000000FF, RESP_OKAY, when_text);
+    u_axi.expect_read(ADDR_LOCK_STATUS, 32'h0, RESP_OKAY, when_text);
+    u_axi.expect_read(ADDR_FIFO_ERRORS, 32'h0, RESP_OKAY, when_text);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_axi.expect_read(ADDR_CORRECTED + 12'(8 * lane), 32'h0, RESP_OKAY, when_text);
+      u_axi.expect_read(ADDR_UNCORRECTABLE + 12'(8 * lane), 32'h0, RESP_OKAY, when_text);
+    end
+  endtask
+
+  // Accesses that need no lock run while the lanes search for markers. Lane 7 is the lane whose
+  // enables are written, so it stays off until the end of these checks.
+  task automatic register_checks();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] write_code;
+    logic [11:0] address;
+    u_axi.response_delays = 1'b1;
+    check_reset_values("reset value");
+
+    // read-only registers ignore writes with OKAY
+    u_axi.expect_write(ADDR_IDENT, 32'hFFFFFFFF, 4'b1111, RESP_OKAY, "IDENT");
+    u_axi.expect_write(ADDR_CONFIG, 32'h0, 4'b1111, RESP_OKAY, "CONFIG");
+    u_axi.expect_write(ADDR_LOCK_STATUS, 32'hFFFFFFFF, 4'b1111, RESP_OKAY, "LOCK_STATUS");
+
+    // addresses outside the map
+    for (int k = 0; k < 8; k++) begin
+      case (k)
+        0: address = 12'h018;
+        1: address = 12'h01C;
+        2: address = 12'h020;
+        3: address = 12'h0FC;
+        4: address = 12'h140;
+        5: address = 12'h144;
+        6: address = 12'h800;
+        default: address = 12'hFFC;
+      endcase
+      u_axi.expect_read(address, 32'h0, RESP_SLVERR, "unmapped");
+      u_axi.expect_write(address, 32'hFFFFFFFF, 4'b1111, RESP_SLVERR, "unmapped");
+    end
+    check_reset_values("after ignored writes");
+
+    // byte strobes of the enables
+    lane_model(7).tx_disabled();
+    lane_model(7).rx_disabled();
+    u_axi.expect_write(ADDR_TX_ENABLE, 32'h00000000, 4'b1110, RESP_OKAY, "TX_ENABLE without byte 0");
+    u_axi.expect_read(ADDR_TX_ENABLE, 32'h000000FF, RESP_OKAY, "TX_ENABLE without byte 0");
+    u_axi.expect_write(ADDR_TX_ENABLE, 32'h0000007F, 4'b0000, RESP_OKAY, "TX_ENABLE without strobes");
+    u_axi.expect_read(ADDR_TX_ENABLE, 32'h000000FF, RESP_OKAY, "TX_ENABLE without strobes");
+    u_axi.expect_write(ADDR_TX_ENABLE, 32'hFFFFFF7F, 4'b0001, RESP_OKAY, "TX_ENABLE byte 0");
+    u_axi.expect_read(ADDR_TX_ENABLE, 32'h0000007F, RESP_OKAY, "TX_ENABLE byte 0");
+    u_axi.expect_write(ADDR_RX_ENABLE, 32'h00000000, 4'b1110, RESP_OKAY, "RX_ENABLE without byte 0");
+    u_axi.expect_write(ADDR_RX_ENABLE, 32'hFFFFFF7F, 4'b0001, RESP_OKAY, "RX_ENABLE byte 0");
+    u_axi.expect_read(ADDR_RX_ENABLE, 32'h0000007F, RESP_OKAY, "RX_ENABLE byte 0");
+
+    // address before data and data before address
+    u_axi.write_split(ADDR_TX_ENABLE, 32'h000000FF, 4'b1111, 0, 3, response);
+    u_axi.expect_read(ADDR_TX_ENABLE, 32'h000000FF, RESP_OKAY, "TX_ENABLE written address first");
+    u_axi.write_split(ADDR_TX_ENABLE, 32'h0000007F, 4'b1111, 4, 0, response);
+    u_axi.expect_read(ADDR_TX_ENABLE, 32'h0000007F, RESP_OKAY, "TX_ENABLE written data first");
+    u_axi.write_split(ADDR_RX_ENABLE, 32'h000000FF, 4'b0001, 2, 0, response);
+    u_axi.expect_read(ADDR_RX_ENABLE, 32'h000000FF, RESP_OKAY, "RX_ENABLE written data first");
+    u_axi.write_split(ADDR_RX_ENABLE, 32'h0000007F, 4'b0001, 0, 2, response);
+    u_axi.expect_read(ADDR_RX_ENABLE, 32'h0000007F, RESP_OKAY, "RX_ENABLE written address first");
+
+    // reads against a write of the same register: taken with the write's handshakes or in the write's
+    // cycle they see the old value, one cycle later the new one
+    u_axi.read_and_write(-1, ADDR_TX_ENABLE, ADDR_TX_ENABLE, 32'h000000FF, 4'b1111, data, response, write_code);
+    if (u_axi.ar_edge != u_axi.aw_edge || u_axi.ar_edge != u_axi.w_edge) begin
+      bench_fail("AXI: read and write presented together were not taken in one cycle");
+    end
+    if (data != 32'h0000007F || response != RESP_OKAY || write_code != RESP_OKAY) begin
+      bench_fail($sformatf("TX_ENABLE read with the write's handshakes gave %08h, expected the old 0000007F", data));
+    end
+    u_axi.write_then_read(-1, 1, ADDR_RX_ENABLE, ADDR_RX_ENABLE, 32'h000000FF, 4'b1111, data, response, write_code);
+    if (data != 32'h0000007F || response != RESP_OKAY || write_code != RESP_OKAY) begin
+      bench_fail($sformatf("RX_ENABLE read in the write's cycle gave %08h, expected the old 0000007F", data));
+    end
+    u_axi.write_then_read(-1, 2, ADDR_RX_ENABLE, ADDR_RX_ENABLE, 32'h0000007F, 4'b0001, data, response, write_code);
+    if (data != 32'h0000007F || response != RESP_OKAY || write_code != RESP_OKAY) begin
+      bench_fail($sformatf("RX_ENABLE read in the cycle after the write's cycle gave %08h, expected the new 0000007F",
+                           data));
+    end
+    u_axi.expect_write(ADDR_RX_ENABLE, 32'h000000FF, 4'b0001, RESP_OKAY, "RX_ENABLE lane 7 on");
+    u_lane7.tx_enabled(64);
+    u_lane7.rx_enabled(64);
+    u_axi.expect_read(ADDR_TX_ENABLE, 32'h000000FF, RESP_OKAY, "TX_ENABLE after the same-cycle write");
+    u_axi.expect_read(ADDR_RX_ENABLE, 32'h000000FF, RESP_OKAY, "RX_ENABLE after the same-cycle write");
+  endtask
+
+  // W1C and a new error in the same cycle. The read is taken in the write's cycle, so it sees every
+  // error that the write clears, and the bit it reads plus the bit after the write is one, whichever
+  // cycle the error lands in. The gaps are eight words long so that the FIFO runs dry whatever its fill.
+  task automatic fifo_error_collision_sweep(input int lane, input int trials);
+    longint base;
+    longint trial_edge;
+    logic [31:0] read_data;
+    logic [31:0] after;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    logic [1:0] response;
+    int bit_index;
+    bit seen_clear;
+    bit seen_set;
+    bit_index = 8 + lane;
+    base = ((u_axi.edge_count + 18) / 9) * 9;
+    seen_clear = 1'b0;
+    seen_set = 1'b0;
+    for (int offset = 1; offset <= trials; offset++) begin
+      trial_edge = base + 54 * (offset - 1);
+      u_axi.wait_for_edge(trial_edge);
+      `ON_LANE(lane, hrx_gap(8))
+      u_axi.write_then_read(trial_edge + offset + 2, 1, ADDR_FIFO_ERRORS, ADDR_FIFO_ERRORS, 32'(1) << bit_index,
+                            4'b0010, read_data, read_response, write_response);
+      u_axi.wait_edges(12);
+      u_axi.read(ADDR_FIFO_ERRORS, after, response);
+      bench_note($sformatf("W1C trial: write in cycle %0d after the gap, read %0d, bit after %0d", offset + 2,
+                           read_data[bit_index], after[bit_index]));
+      if (int'(read_data[bit_index]) + int'(after[bit_index]) != 1) begin
+        bench_fail($sformatf("FIFO_ERRORS bit %0d: read %0d with the W1C in cycle %0d after the gap, then %0d",
+                             bit_index, read_data[bit_index], offset + 2, after[bit_index]));
+      end
+      if (read_data[bit_index]) begin
+        seen_set = 1'b1;
+      end else begin
+        seen_clear = 1'b1;
+      end
+      if (read_response != RESP_OKAY || write_response != RESP_OKAY || response != RESP_OKAY) begin
+        bench_fail("AXI: error response during the W1C trials");
+      end
+      u_axi.expect_write(ADDR_FIFO_ERRORS, 32'(1) << bit_index, 4'b1111, RESP_OKAY, "W1C");
+    end
+    if (!seen_clear || !seen_set) begin
+      bench_fail("W1C trials did not reach the cycle of the error");
+    end
+  endtask
+
+  // counter clear and counted events in the same cycle: the read taken in the clear's cycle plus the
+  // count after it is every event of the burst
+  task automatic counter_collision_sweep(input int lane, input int first_offset, input int trials);
+    longint first;
+    longint burst_word;
+    longint base;
+    longint events;
+    logic [31:0] read_data;
+    logic [31:0] after;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    logic [1:0] response;
+    bit seen_none;
+    bit seen_all;
+    seen_none = 1'b0;
+    seen_all = 1'b0;
+    for (int offset = first_offset; offset < first_offset + trials; offset++) begin
+      u_axi.expect_write(ADDR_CORRECTED + 12'(8 * lane), 32'h0, 4'b1111, RESP_OKAY, "counter clear");
+      lane_model(lane).clear_model_counts();
+      first = (lane_model(lane).rx_future_codeword(16) / 25 + 1) * 25;
+      for (int k = 0; k < 4; k++) begin
+        lane_model(lane).inject(first + k, 0, 17 + 29 * k, 0);
+      end
+      burst_word = lane_model(lane).rx_word_of_codeword(first);
+      while (lane_model(lane).rx_captured_count <= burst_word) begin
+        @(negedge clk_cfg);
+      end
+      base = u_axi.edge_count;
+      u_axi.write_then_read(base + offset, 1, ADDR_CORRECTED + 12'(8 * lane), ADDR_CORRECTED + 12'(8 * lane), 32'h0,
+                            4'b0001, read_data, read_response, write_response);
+      u_axi.wait_edges(20);
+      events = lane_model(lane).model_corrected;
+      u_axi.read(ADDR_CORRECTED + 12'(8 * lane), after, response);
+      bench_note($sformatf("counter trial: clear in cycle %0d after the burst, read %0d, count after %0d, events %0d",
+                           offset, read_data, after, events));
+      if (longint'(read_data) + longint'(after) != events || read_response != RESP_OKAY ||
+          write_response != RESP_OKAY) begin
+        bench_fail($sformatf("CORRECTED[%0d]: read %0d with the clear in cycle %0d after the burst, then %0d, of %0d events",
+                             lane, read_data, offset, after, events));
+      end
+      if (read_data == 0) begin
+        seen_none = 1'b1;
+      end
+      if (longint'(read_data) == events) begin
+        seen_all = 1'b1;
+      end
+    end
+    u_axi.expect_write(ADDR_CORRECTED + 12'(8 * lane), 32'h0, 4'b1111, RESP_OKAY, "counter clear");
+    lane_model(lane).clear_model_counts();
+    if (!seen_none || !seen_all) begin
+      bench_fail("counter trials did not span the cycles of the counted events");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // directed decoder patterns on a generated line stream
+
+  // a pair of error bits whose syndrome names no valid position, so that the flagged retries run
+  function automatic bit retry_pair(input int first, input int second);
+    return first != second && named_position(bch_column(first) ^ bch_column(second)) < 0;
+  endfunction
+
+  function automatic void inject_decoder_patterns(input int lane, input longint first);
+    ifec_tb_lane_checker model;
+    longint codeword;
+    logic [63:0] random;
+    int flagged [4];
+    int flagged_bits [16];
+    int count;
+    int first_error;
+    int second_error;
+    int tries;
+    model = lane_model(lane);
+    codeword = first;
+
+    // bits 95 and 97 wrong with received symbol 47 flagged
+    model.inject(codeword, 0, 95, 0);
+    model.inject(codeword, 0, 97, 0);
+    model.inject(codeword, 2, 47, 0);
+    codeword = codeword + 2;
+
+    // one-level and skip-level errors of every received symbol, flagged
+    for (int symbol = 0; symbol < 72; symbol++) begin
+      model.inject(codeword, 1, symbol, 1 + (symbol % 3));
+      model.inject(codeword, 2, symbol, 0);
+      codeword = codeword + 2;
+    end
+
+    // 0 to 3 flagged symbols with two wrong bits among or beside the flagged bits
+    for (int trial = 0; trial < 32; trial++) begin
+      random = mix64(64'(1000 + trial));
+      count = trial % 4;
+      for (int k = 0; k < count; k++) begin
+        flagged[k] = int'((random >> (8 * k)) % 71);
+        model.inject(codeword, 2, flagged[k], 0);
+        for (int b = 0; b < 4; b++) begin
+          flagged_bits[4 * k + b] = 2 * flagged[k] + b;
+        end
+      end
+      tries = 0;
+      do begin
+        random = mix64(random);
+        first_error = (count > 0 && random[0]) ? flagged_bits[int'(random[15:8] % (4 * count))] : int'(random[31:16] % 144);
+        second_error = (count > 0 && random[1]) ? flagged_bits[int'(random[47:40] % (4 * count))] : int'(random[63:48] % 144);
+        tries++;
+      end while (!retry_pair(first_error, second_error) && tries < 200);
+      model.inject(codeword, 0, first_error, 0);
+      model.inject(codeword, 0, second_error, 0);
+      codeword = codeword + 2;
+    end
+
+    // three wrong bits, and unflagged pairs
+    for (int trial = 0; trial < 16; trial++) begin
+      random = mix64(64'(2000 + trial));
+      for (int k = 0; k < 2 + trial % 2; k++) begin
+        model.inject(codeword, 0, int'((random >> (8 * k)) % 144), 0);
+      end
+      codeword = codeword + 2;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // workload: every lane carries the workload case
+
+  task automatic run_workload();
+    load_case(0, "workload");
+    for (int lane = 0; lane < LANES; lane++) begin
+      configure_lane_clocks(lane, 0.0);
+      lane_from_case(lane, 0);
+    end
+    power_on();
+    start_all_traffic();
+    wait_case_words(8'hFF, 8'hFF, 4400.0);
+    wait_cycles(150);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_model_against_case(lane);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // scenarios: each lane has its own, and the top resets and register checks run around them
+  //
+  //   lane 0  offset case, clk_lrx +100 ppm
+  //   lane 1  decoder case, clk_lrx -100 ppm
+  //   lane 2  four bad markers on both sides, relock
+  //   lane 3  directed decoder codewords, W1C and counter clear trials
+  //   lane 4  rst_hrx_n, three bad RX markers
+  //   lane 5  rst_lrx_n with counts across it, host TX clock step (RX underflow), three bad TX markers
+  //   lane 6  rst_htx_n, host TX clock step (RX overflow), eight missing host words (TX underflow),
+  //           host RX clock step (TX overflow), rst_core_n after an odd number of TX underflows
+  //   lane 7  register writes, then both enables off (RX underflow), rst_htx_n, and back on through
+  //           rst_cfg_n
+
+  task automatic run_scenarios();
+    int tx_base [LANES];
+    int rx_base [LANES];
+    real ppm [LANES];
+    ppm = '{100.0, -100.0, -50.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+    load_case(0, "offset");
+    load_case(1, "decoder");
+    for (int lane = 0; lane < LANES; lane++) begin
+      configure_lane_clocks(lane, ppm[lane]);
+      if (lane < 2) begin
+        lane_from_case(lane, lane);
+      end else begin
+        lane_generated(lane);
+      end
+      if (lane == 5 || lane == 6) begin
+        lane_model(lane).latency_checked = 1'b0;
+      end
+    end
+    power_on();
+    start_all_traffic();
+    register_checks();
+    wait_settled(8'b0111_1110, 8'b0111_1110, 1500.0, "first lock");
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_base[lane] = tx_starts[lane];
+      rx_base[lane] = rx_starts[lane];
+    end
+
+    // lane scenarios that need no register access
+    lane_model(5).inject_single_errors(lane_model(5).rx_future_codeword(8), 3, 5);
+    inject_decoder_patterns(3, lane_model(3).rx_future_codeword(24));
+    lane_model(2).tx_bad_markers(4, 20);
+    lane_model(2).rx_bad_markers(4, 0, 0, 20);
+    lane_model(5).tx_bad_markers(3, 0);
+    lane_model(4).rx_bad_markers(3, 4, 3, 0);
+    fork
+      begin
+        wait_cycles(20);
+        u_lane4.pulse_hrx_reset();
+      end
+      begin
+        wait_cycles(60);
+        u_lane5.pulse_lrx_reset();
+      end
+      begin
+        wait_cycles(200);
+        u_lane6.pulse_htx_reset();
+        wait_cycles(60);
+        u_lane6.htx_step(1.03, 300);
+      end
+    join_none
+    expected_fifo_errors[16 + 6] = 1'b1;
+
+    // W1C against a new TX underflow on lane 3
+    wait_cycles(260);
+    fifo_error_collision_sweep(3, 8);
+
+    // lane 7 off after its lock: no words, no counts, RX underflow
+    wait_settled(8'h80, 8'h80, 1500.0, "lane 7 lock");
+    lane_model(7).tx_disabled();
+    lane_model(7).rx_disabled();
+    u_axi.expect_write(ADDR_TX_ENABLE, 32'h0000007F, 4'b0001, RESP_OKAY, "TX_ENABLE lane 7 off");
+    u_axi.expect_write(ADDR_RX_ENABLE, 32'h0000007F, 4'b0001, RESP_OKAY, "RX_ENABLE lane 7 off");
+    expected_fifo_errors[24 + 7] = 1'b1;
+    wait_cycles(60);
+    lane_model(7).inject_single_errors(lane_model(7).rx_future_codeword(4), 3, 4);
+    u_lane6.hrx_gap(8);
+    expected_fifo_errors[8 + 6] = 1'b1;
+
+    // lane 5 relocked after rst_lrx_n: counts before and after it add up
+    wait_settled(8'h00, 8'h20, 1500.0, "lane 5 relock after rst_lrx_n");
+    lane_model(5).inject_single_errors(lane_model(5).rx_future_codeword(8), 4, 5);
+    wait_cycles(60);
+    check_fifo_errors("after the first FIFO errors");
+    u_axi.expect_write(ADDR_FIFO_ERRORS, 32'hFFFFFFFF, 4'b1000, RESP_OKAY, "W1C of byte 3");
+    expected_fifo_errors[31:24] = '0;
+    check_fifo_errors("after W1C of byte 3");
+
+    // lane 7's RX underflow toggle has changed once, so its rst_htx_n moves it back; that is no error
+    u_lane7.pulse_htx_reset();
+    lane_model(7).rx_resync_expected = 1'b0;
+    u_axi.wait_edges(12);
+    check_fifo_errors("after rst_htx_n of lane 7 with its RX underflow toggle changed");
+    u_axi.expect_write(ADDR_FIFO_ERRORS, 32'h80000000, 4'b1000, RESP_OKAY, "W1C of bit 31");
+    u_axi.expect_write(ADDR_FIFO_ERRORS, 32'h00400000, 4'b0100, RESP_OKAY, "W1C of bit 22");
+    expected_fifo_errors[22] = 1'b0;
+    check_fifo_errors("after W1C of bit 22");
+    u_axi.expect_write(ADDR_FIFO_ERRORS, 32'hFFFFFFFF, 4'b0011, RESP_OKAY, "W1C of bytes 0 and 1");
+    expected_fifo_errors = '0;
+    check_fifo_errors("after W1C of bytes 0 and 1");
+    check_lock_status(16'h0000, 16'h8080, "LOCK_STATUS with lane 7 off");
+    check_counters("decoder codewords, lane 5 across rst_lrx_n, lane 7 off", 8'hAA);
+
+    // a counter write with no strobe keeps the count, one with any strobe clears it
+    u_axi.expect_write(ADDR_CORRECTED + 12'(8 * 1), 32'hFFFFFFFF, 4'b0000, RESP_OKAY, "counter write, no strobe");
+    u_axi.expect_write(ADDR_UNCORRECTABLE + 12'(8 * 1), 32'hFFFFFFFF, 4'b0100, RESP_OKAY, "counter write, byte 2");
+    lane_model(1).model_uncorrectable = 0;
+    check_counters("after counter writes on lane 1", 8'h02);
+
+    // rst_cfg_n with counts standing: counters and sticky bits to 0, enables back to 1, so lane 7 relocks.
+    // This comes before lane 0 locks on the offset case, whose errors would otherwise straddle the reset,
+    // and lane 0 is left out of the count check just after it.
+    u_lane7.tx_enabled(64);
+    u_lane7.rx_enabled(64);
+    if (rx_starts[0] != 0) begin
+      bench_fail("run order: rst_cfg_n comes after lane 0 locks on the offset case");
+    end
+    pulse_cfg_reset_with_read();
+    clear_all_model_counts();
+    u_axi.wait_edges(16);
+    check_counters("after rst_cfg_n", 8'hFE);
+    check_fifo_errors("after rst_cfg_n");
+    u_axi.expect_read(ADDR_RX_ENABLE, 32'h000000FF, RESP_OKAY, "RX_ENABLE after rst_cfg_n");
+
+    // host clock steps on lane 6 (TX overflow) and lane 5 (RX underflow), and counter clears against
+    // counted events on lane 3
+    fork
+      u_lane6.hrx_step(0.97, 300);
+      u_lane5.htx_step(0.97, 300);
+    join_none
+    expected_fifo_errors[0 + 6] = 1'b1;
+    expected_fifo_errors[24 + 5] = 1'b1;
+    counter_collision_sweep(3, 4, 8);
+
+    // lane 2 has lost both locks at its fourth bad marker by now; lanes 4 and 5 kept theirs through three
+    expected_fifo_errors[24 + 2] = 1'b1;
+    check_fifo_errors("after the clock steps and the lock loss");
+    u_axi.expect_write(ADDR_FIFO_ERRORS, 32'hFFFFFFFF, 4'b1111, RESP_OKAY, "W1C of every bit");
+    expected_fifo_errors = '0;
+    if (lane_model(2).tx_state == ifec_tb_lane_checker::TX_VALID ||
+        lane_model(2).rx_out_state == ifec_tb_lane_checker::RX_ACTIVE) begin
+      bench_fail("lane 2: a lock held through four bad markers");
+    end
+    if (rx_starts[4] != rx_base[4] || tx_starts[5] != tx_base[5]) begin
+      bench_fail("a lock was lost after only three bad markers");
+    end
+
+    // Core reset: every transmit side relocks with empty branches. Lane 2 relocks here after its marker
+    // loss. Lane 0 runs at symbol offset 2, so its search needs two more marker periods than the run
+    // lasts; its case words up to the reset have been checked and its line is checked idle after it.
+    wait_case_words(8'h02, 8'h00, 1500.0);
+    lane_model(0).tx_may_end_unlocked = 1'b1;
+    lock_status_mask[0] = 1'b0;
+    pulse_core_reset();
+    u_axi.wait_edges(12);
+    check_fifo_errors("after rst_core_n with the TX underflow toggle of lane 6 changed");
+    u_axi.expect_write(ADDR_FIFO_ERRORS, 32'h00004000, 4'b0010, RESP_OKAY, "W1C of bit 14");
+    wait_case_words(8'h00, 8'h03, 1500.0);
+    wait_settled(8'hFE, 8'hFF, 1500.0, "relocks after rst_core_n");
+    check_model_against_case(0);
+    check_model_against_case(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run selection
+
+  initial begin : main
+    real period;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    expected_fifo_errors = '0;
+    keep_going = $test$plusargs("keep_going");
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    bench_note($sformatf("run %s, clk_core period %0.4f ns", test_name, core_period));
+    watchdog_ns = (test_name == "scenarios") ? 6000.0 : 5000.0;
+    run_started = 1'b1;
+    case (test_name)
+      "workload": run_workload();
+      "scenarios": run_scenarios();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
