@@ -77,25 +77,29 @@ set_max_delay $lane_pin_bound -ignore_clock_latency -from [get_ports {rst_core_n
 set_false_path -hold -from [get_ports {rst_core_n rst_hrx_n* rst_lrx_n* rst_htx_n*}] -to $lane_reset_pins
 
 # The lane resets are also watched on clk_cfg: the register file holds a lane's counters during its
-# clk_lrx reset and ignores each FIFO error toggle during its own domain's reset. They have the same
-# bound as the other resets, for the same reason. rst_core_n is shared and watched once.
+# clk_lrx reset and ignores each FIFO error toggle during its own domain's reset. The watch must see
+# the reset before the lane's counts or toggles, which reach the comparison through four clk_cfg
+# stages at the earliest, about 7 ns; the register file's unit test still passed with the watch
+# 4.5 ns late. The watchers sit in the east end of each channel, up to 300 um from a west-edge reset
+# pin, so they get 1500 ps rather than the 500 ps of the lane pins. rst_core_n is watched once.
+set watched_reset_bound 1500
 set core_reset_first_stages [get_cells u_regs.u_core_reset_sync.first_stage*]
-set_max_delay $crossing_share -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_first_stages
+set_max_delay $watched_reset_bound -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_first_stages
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_first_stages
 
 # Each lane's clk_hrx reset, watched for its TX overflow toggle, bounded as above
 set hrx_reset_first_stages [get_cells u_regs.g_lane*.u_status_sync.u_hrx_reset_sync.first_stage*]
-set_max_delay $crossing_share -ignore_clock_latency -from [get_ports rst_hrx_n*] -to $hrx_reset_first_stages
+set_max_delay $watched_reset_bound -ignore_clock_latency -from [get_ports rst_hrx_n*] -to $hrx_reset_first_stages
 set_false_path -hold -from [get_ports rst_hrx_n*] -to $hrx_reset_first_stages
 
 # Each lane's clk_lrx reset, watched for its counts and RX overflow toggle, bounded as above
 set lrx_reset_first_stages [get_cells u_regs.g_lane*.u_status_sync.u_lrx_reset_sync.first_stage*]
-set_max_delay $crossing_share -ignore_clock_latency -from [get_ports rst_lrx_n*] -to $lrx_reset_first_stages
+set_max_delay $watched_reset_bound -ignore_clock_latency -from [get_ports rst_lrx_n*] -to $lrx_reset_first_stages
 set_false_path -hold -from [get_ports rst_lrx_n*] -to $lrx_reset_first_stages
 
 # Each lane's clk_htx reset, watched for its RX underflow toggle, bounded as above
 set htx_reset_first_stages [get_cells u_regs.g_lane*.u_status_sync.u_htx_reset_sync.first_stage*]
-set_max_delay $crossing_share -ignore_clock_latency -from [get_ports rst_htx_n*] -to $htx_reset_first_stages
+set_max_delay $watched_reset_bound -ignore_clock_latency -from [get_ports rst_htx_n*] -to $htx_reset_first_stages
 set_false_path -hold -from [get_ports rst_htx_n*] -to $htx_reset_first_stages
 
 # lane enables

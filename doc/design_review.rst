@@ -26,7 +26,8 @@ is named here and lands with the first full pass; it has not run yet.
      - All candidates are tried in parallel and a retry is accepted only when
        it names a flagged bit other than the flipped one. The parity-check
        matrix and bit order are fixed in the specification.
-     - bench run ``test=decoder`` (case ``decoder``); model self-test
+     - bench run ``test=scenarios`` (lane 1 runs the ``decoder`` case, lane 3
+       the R1 pair and every adjacent flagged pair); model self-test
    * - R2
      - serious
      - A Gray-pointer FIFO written 34 of 36 cycles and read every cycle of the
@@ -37,8 +38,8 @@ is named here and lands with the first full pass; it has not run yet.
        port registers and the symbol shift shares the read stage; the RX
        deinterleaver writes straight into the FIFO entries, whose read register
        is the host TX port register. Start fill and margin are specified.
-     - bench run ``test=workload`` (phases swept across lanes, worst latency
-       printed) and the ppm run
+     - bench run ``test=workload`` (a clock phase per lane, worst latency
+       printed) and ``test=scenarios`` (lanes 0 and 1 at +100 and -100 ppm)
    * - R3
      - serious
      - Synchronous resets behind clock gates: with no load condition during
@@ -98,7 +99,8 @@ is named here and lands with the first full pass; it has not run yet.
        adds up to 15 false events per counter, and resets the lane enables.
      - After a clk_cfg reset the previous samples load the first synchronized
        value without counting; the enables reset to 1.
-     - bench run with rst_cfg_n alone in mid-traffic, counters checked exactly
+     - bench run ``test=scenarios`` (rst_cfg_n alone on lane 7 and rst_lrx_n
+       alone on lane 5 in mid-traffic, counters checked exactly)
    * - R11
      - minor
      - A macro model that returns X on a same-entry read and write is not
@@ -111,7 +113,8 @@ is named here and lands with the first full pass; it has not run yet.
        the top; a reset with its clock stopped does nothing.
      - Resets are held at least 16 ns with clocks running, as the interface
        states.
-     - reset runs use the minimum width
+     - bench run ``test=scenarios``: every reset is held for the minimum
+       16 ns
    * - R13
      - minor
      - The size rule always picks 2 candidates, since the lane estimate is
@@ -127,8 +130,10 @@ is named here and lands with the first full pass; it has not run yet.
        overflow, which flushes live traffic. Phase wander of 0.25 ns triggers
        it even with no pointer delay.
      - Both FIFOs have 12 entries with a 24-state cyclic Gray pointer.
-     - FIFO unit test with 700 ps pointer delay and slow drift; bench runs
-       ``test=workload`` and the ppm run
+     - bench runs ``test=workload`` and ``test=scenarios`` (no false FIFO error
+       at eight phases and at both ppm extremes). The 700 ps pointer delay and
+       slow drift were simulated only in a unit test that is not part of the
+       repository
    * - S2
      - serious
      - The reference model showed that the single-bit step takes most flagged
@@ -139,4 +144,4 @@ is named here and lands with the first full pass; it has not run yet.
      - A named bit is corrected alone only when it is flagged or nothing in
        the codeword is flagged; otherwise the flagged retries run. All 284
        pairs are then corrected exactly.
-     - model self-test; bench run ``test=decoder`` (case ``decoder``)
+     - model self-test; bench run ``test=scenarios`` (lanes 1 and 3)

@@ -68,3 +68,8 @@ output_ns = [0.0, 0.95]
 name = ["scan_*"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# A read and a write of one SRAM entry in one cycle must fail the bench through the SRAM model.
+[[fault]]
+patch = "tests/faults/sram_collision.patch"
+fails = "bench"
