@@ -442,6 +442,61 @@ room for them, and the receive lock keeps three 300-bit registers around its
 shifter. The top synthesizes to about 5,200 cells without the lanes, against
 its planned 11,000, because the plan's port buffers are added by the flow.
 
+Floorplan
+---------
+
+The die is a rectangle 1.4 times taller than wide. The eight lanes are stacked
+north to south in lane order, lane 0 at the north, all in R0. Each spans the
+die's width less a 5 um column on each side for the top's port buffers, and
+has a 12 um channel directly north of it for its six SRAMs. A 10 um strip under
+the north edge holds the register file, the clk_core and clk_cfg pins, the
+AXI4-Lite and the scan ports.
+
+The outline follows from the lane's synthesized cell area ``A`` at the
+starting utilization of 54%. With a lane ``w`` wide and ``h`` tall, ``w h = A /
+0.54``, and the die is ``w + 10`` wide and ``8 h + 8 x 12 + 10`` tall, so
+``1.4 (w + 10) = 8 h + 106``. For the first placed netlist, ``A`` = 5,992 um2
+gives a core of 289.4 x 38.3 um, a lane of 290.5 x 39.4 um with its margins and
+a die of 300.5 x 421.4 um (126,600 um2). The top's own placement rounds the
+channels to the row grid, 11.84 um, which gives 300.0 x 420.1 um.
+
+Each channel holds one run of SRAMs from its west end, turned R90 so that their
+pins face south onto the lane, about 2 um above it: the TX SRAMs (28.0, 33.6
+and 33.6 um along the channel) next to the TX FIFO, then the RX SRAMs, 196 um
+in all with 1 um gaps. At least 40 um stay free at the east end of every
+channel for the top's repeaters, the status synchronizers of the lane below and
+clock buffers. The lane is therefore never narrower than about 240 um.
+
+The lane's pins are on M4 and M6 on the west edge (host RX and TX, 406 pins,
+29% of the tracks) and the east edge (line TX and RX, 501 pins, 36%), and on
+M5 on the north edge, each SRAM's pins under the SRAM (768 pins, 13%).
+
+Clock trees
+-----------
+
+clk_core enters at the north edge and runs on an M7 spine to the die's centre,
+then on a balanced tree to one common buffer in each channel at the TX SRAMs,
+which drives the lane's clk_core pin and the TX SRAMs' clock pins. clk_lrx of
+lane i enters on the east at lane i and runs on a buffered M7 line to a common
+buffer at the RX SRAMs, which drives the lane's clk_lrx pin and the RX SRAMs.
+Each SRAM offset is then a designed difference between two branches from one
+point. The host clocks go straight into their lane.
+
+The insertion delay of clk_core is held to 250 ps at the top and 300 ps inside
+the lane, against the limit of 600 ps. The SRAM clock pins are deliberately
+early against the lane's flops, by 60 to 150 ps, so that the wide write buses
+keep hold margin at FF without hold buffers while the read path keeps setup
+margin at SS. The lane's constraints budget the SRAM pins for that range.
+
+Power grid
+----------
+
+The lane has the kit's M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top has M7 straps that join the lanes' M6 pins and the SRAMs'
+M4 pins, and an M8 and M9 mesh fed by VDD and VSS bumps in pairs on a 50 um
+grid. The static IR limit of 3% per rail is shared as 1% inside the lane and
+2% at the top, since their drops add.
+
 Interfaces
 ----------
 

@@ -37,3 +37,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - 7,117 cells (64.1%)
      - `p1 <p1_lane_placement.rst>`_
+   * - p2
+     - top
+     - detailed placement, ideal clocks
+     - +135.5
+     - 0
+     - not run (ideal clocks)
+     - -
+     - -
+     - 106,456 with lanes and SRAMs (84.5%)
+     - `p2 <p2_top_placement.rst>`_
