@@ -47,3 +47,23 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - 106,456 with lanes and SRAMs (84.5%)
      - `p2 <p2_top_placement.rst>`_
+   * - u1
+     - lane
+     - unit simulations
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `u1 <u1_latency_budget.rst>`_
+   * - m1
+     - model
+     - reference model cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `m1 <m1_decoder_rule.rst>`_
