@@ -15,6 +15,9 @@ SRAM_MODELS = ["sim/fakeregfile_64x64.sv", "sim/fakeregfile_128x64.sv"]
 
 BENCH_RUNS_FILE = ROOT / "tb" / "runs.txt"
 
+# the lane's own bench, an extra bench of the lane configuration
+LANE_BENCH_ONLY = {"ifec_lane_tb.sv"}
+
 
 def lane_units():
     every = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").glob("*.sv"))
@@ -23,7 +26,8 @@ def lane_units():
 
 
 def bench_files():
-    names = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb").glob("*.sv"))
+    names = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb").glob("*.sv")
+                   if path.name not in LANE_BENCH_ONLY)
     packages = [name for name in names if name.endswith("_pkg.sv")]
     return packages + [name for name in names if name not in packages]
 

@@ -62,3 +62,10 @@ output_ns = [0.0, 1.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# A lane-level bench of its own: every output in the cycles around each domain reset, symbol
+# offsets and lock tolerances that the top's runs do not reach cheaply.
+[[extra_bench]]
+top = "ifec_lane_tb"
+files = ["sim/fakeregfile_64x64.sv", "sim/fakeregfile_128x64.sv", "tb/ifec_tb_checker_pkg.sv", "tb/ifec_tb_pkg.sv", "tb/ifec_tb_lane.sv", "tb/ifec_lane_tb.sv"]
+plusargs = ["+test=offsets", "+test=resets"]

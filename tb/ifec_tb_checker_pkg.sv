@@ -13,6 +13,7 @@ package ifec_tb_checker_pkg;
     localparam int INJECT_FLAG = 2;
     localparam int LOCK_NONE = -1;
     localparam int LOCK_ANY = -2;
+    localparam int INJECT_LIMIT = 8192;
 
     int lane;
     int case_slot;
@@ -509,11 +510,11 @@ package ifec_tb_checker_pkg;
     longint rx_removed [32];
     int rx_removed_count;
     int inject_count;
-    int inject_epoch [1024];
-    longint inject_codeword [1024];
-    int inject_kind [1024];
-    int inject_position [1024];
-    int inject_value [1024];
+    int inject_epoch [INJECT_LIMIT];
+    longint inject_codeword [INJECT_LIMIT];
+    int inject_kind [INJECT_LIMIT];
+    int inject_position [INJECT_LIMIT];
+    int inject_value [INJECT_LIMIT];
     longint source_codeword_index = -1;
     logic [143:0] source_codeword;
     logic [1:0] source_level_error [72];
@@ -1154,7 +1155,7 @@ package ifec_tb_checker_pkg;
     endfunction
 
     function void inject(input longint codeword, input int kind, input int position, input int value);
-      if (inject_count == 1024) begin
+      if (inject_count == INJECT_LIMIT) begin
         bench_fail($sformatf("%s: more line errors than the bench holds", lane_text()));
         return;
       end

@@ -905,7 +905,7 @@ module ifec_top_tb;
   //   lane 0  offset case, clk_lrx +100 ppm
   //   lane 1  decoder case, clk_lrx -100 ppm
   //   lane 2  four bad markers on both sides, relock
-  //   lane 3  directed decoder codewords, W1C and counter clear trials
+  //   lane 3  directed decoder codewords, W1C and counter clear trials, rst_hrx_n
   //   lane 4  rst_hrx_n, three bad RX markers
   //   lane 5  rst_lrx_n with counts across it, host TX clock step (RX underflow), three bad TX markers
   //   lane 6  rst_htx_n, host TX clock step (RX overflow), eight missing host words (TX underflow),
@@ -968,6 +968,9 @@ module ifec_top_tb;
     // W1C against a new TX underflow on lane 3
     wait_cycles(260);
     fifo_error_collision_sweep(3, 8);
+    fork
+      u_lane3.pulse_hrx_reset();
+    join_none
 
     // lane 7 off after its lock: no words, no counts, RX underflow
     wait_settled(8'h80, 8'h80, 1500.0, "lane 7 lock");
