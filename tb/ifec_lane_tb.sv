@@ -3,7 +3,7 @@ module ifec_lane_tb;
   import ifec_tb_pkg::*;
   import ifec_tb_checker_pkg::*;
 
-  logic         clk_core;
+  logic         clk_core = 1'b0;
   logic         rst_core_n;
   logic         clk_hrx;
   logic         clk_lrx;
@@ -16,6 +16,9 @@ module ifec_lane_tb;
   logic [199:0] htx_data;
   logic         htx_valid;
   logic [199:0] ltx_data;
+  logic [199:0] ltx_judged;
+  logic [199:0] htx_data_judged;
+  logic         htx_valid_judged;
   logic [199:0] lrx_data;
   logic [99:0]  lrx_flag;
   logic         tx_enable;
@@ -204,11 +207,11 @@ module ifec_lane_tb;
     .rst_htx_n  (rst_htx_n),
     .hrx_data   (hrx_data),
     .hrx_valid  (hrx_valid),
-    .ltx_data   (ltx_data),
+    .ltx_data   (ltx_judged),
     .lrx_data   (lrx_data),
     .lrx_flag   (lrx_flag),
-    .htx_data   (htx_data),
-    .htx_valid  (htx_valid)
+    .htx_data   (htx_data_judged),
+    .htx_valid  (htx_valid_judged)
   );
 
   ifec_tb_lane_checker model;
@@ -267,15 +270,25 @@ module ifec_lane_tb;
   // ---------------------------------------------------------------------------
   // output checks in every cycle
 
-  // Reset edges seen by each domain; an output is judged from the third edge of its domain's
-  // reset on, after the two-flop reset synchronizer.
-  int core_reset_edges;
-  int lrx_reset_edges;
-  int htx_reset_edges;
-  int hrx_reset_edges;
-  bit rx_locked_since_reset;
+  // Reset edges seen by each domain. The synchronizer passes the reset pin in two edges and the
+  // logic takes the synchronous reset at the third, so nothing is judged before that edge: before
+  // it, four-state outputs are X. From then on a control output must never be X or Z.
+  int core_reset_edges = 0;
+  int lrx_reset_edges = 0;
+  int htx_reset_edges = 0;
+  int hrx_reset_edges = 0;
+  bit core_known = 1'b0;
+  bit lrx_known = 1'b0;
+  bit htx_known = 1'b0;
+  bit hrx_known = 1'b0;
+  bit rx_locked_since_reset = 1'b0;
   longint corrected_base;
   longint uncorrectable_base;
+
+  // the agent's monitors see an idle port until the first reset of its domain has acted
+  assign ltx_judged = core_known ? ltx_data : '0;
+  assign htx_data_judged = htx_known ? htx_data : '0;
+  assign htx_valid_judged = htx_known ? htx_valid : 1'b0;
 
   function automatic int gray_value(input logic [3:0] gray);
     logic [3:0] binary;
@@ -286,19 +299,41 @@ module ifec_lane_tb;
     return int'(binary);
   endfunction
 
+  // first unknown bit of a control output, lowest index first
+  function automatic bit known(input string name, input logic [6:0] value, input int width);
+    for (int b = 0; b < width; b++) begin
+      if ($isunknown(value[b])) begin
+        bench_fail($sformatf("%s%s is %s after reset", name, width > 1 ? $sformatf("[%0d]", b) : "",
+                             value[b] === 1'bz ? "z" : "x"));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit branch_ports_known(input string side, input logic [6:0] waddr [3], input logic wen [3],
+                                            input logic [6:0] raddr [3], input logic ren [3]);
+    string port;
+    for (int branch = 0; branch < 3; branch++) begin
+      port = $sformatf("%s_mem%0d", side, branch_delay(branch + 1));
+      if (!known({port, "_wen"}, wen[branch], 1) || !known({port, "_ren"}, ren[branch], 1) ||
+          !known({port, "_waddr"}, waddr[branch], 7) || !known({port, "_raddr"}, raddr[branch], 7)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void check_branch_ports(input string side, input logic [6:0] waddr [3], input logic wen [3],
                                              input logic [6:0] raddr [3], input logic ren [3]);
     int last;
     for (int branch = 0; branch < 3; branch++) begin
       last = branch_delay(branch + 1);
-      if ($isunknown({wen[branch], ren[branch]})) begin
-        bench_fail($sformatf("%s SRAM of delay %0d: enable unknown", side, last));
-      end
-      if (wen[branch] && ($isunknown(waddr[branch]) || int'(waddr[branch]) > last)) begin
+      if (wen[branch] && int'(waddr[branch]) > last) begin
         bench_fail($sformatf("%s SRAM of delay %0d: write address %0d outside 0 to %0d", side, last, waddr[branch],
                              last));
       end
-      if (ren[branch] && ($isunknown(raddr[branch]) || int'(raddr[branch]) > last)) begin
+      if (ren[branch] && int'(raddr[branch]) > last) begin
         bench_fail($sformatf("%s SRAM of delay %0d: read address %0d outside 0 to %0d", side, last, raddr[branch],
                              last));
       end
@@ -311,39 +346,62 @@ module ifec_lane_tb;
 
   always @(posedge clk_core) begin
     core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
-    check_branch_ports("TX", tx_waddr, tx_wen, tx_raddr, tx_ren);
+    if (core_reset_edges >= 2) begin
+      core_known <= 1'b1;
+    end
+    if (core_known) begin
+      if (branch_ports_known("tx", tx_waddr, tx_wen, tx_raddr, tx_ren) && known("tx_lock", tx_lock, 1) &&
+          known("tx_underflow_toggle", tx_underflow_toggle, 1)) begin
+        check_branch_ports("TX", tx_waddr, tx_wen, tx_raddr, tx_ren);
+      end
+      if ($isunknown(ltx_data)) begin
+        bench_fail("unknown value on ltx_data");
+      end
+    end
     if (core_reset_edges >= 3 && tx_lock !== 1'b0) begin
       bench_fail("tx_lock not low during rst_core_n");
     end
     if (core_reset_edges >= 3 && ltx_data !== '0) begin
       bench_fail("ltx_data not zero during rst_core_n");
     end
-    if ($isunknown({tx_lock, tx_underflow_toggle, ltx_data})) begin
-      bench_fail("unknown value on a clk_core output");
-    end
   end
 
   always @(posedge clk_hrx) begin
     hrx_reset_edges <= rst_hrx_n ? 0 : hrx_reset_edges + 1;
-    if ($isunknown(tx_overflow_toggle)) begin
-      bench_fail("tx_overflow_toggle unknown");
+    if (hrx_reset_edges >= 2) begin
+      hrx_known <= 1'b1;
+    end
+    if (hrx_known) begin
+      void'(known("tx_overflow_toggle", tx_overflow_toggle, 1));
     end
   end
 
   always @(posedge clk_htx) begin
     htx_reset_edges <= rst_htx_n ? 0 : htx_reset_edges + 1;
-    if ($isunknown({htx_valid, rx_underflow_toggle})) begin
-      bench_fail("unknown value on a clk_htx output");
+    if (htx_reset_edges >= 2) begin
+      htx_known <= 1'b1;
+    end
+    if (htx_known) begin
+      if (known("htx_valid", htx_valid, 1)) begin
+        void'(known("rx_underflow_toggle", rx_underflow_toggle, 1));
+      end
     end
   end
 
   // Gray counts: zero through an lrx reset and until the first codeword is counted after it
   always @(posedge clk_lrx) begin
     lrx_reset_edges <= rst_lrx_n ? 0 : lrx_reset_edges + 1;
-    check_branch_ports("RX", rx_waddr, rx_wen, rx_raddr, rx_ren);
-    if ($isunknown({rx_lock, rx_overflow_toggle, rx_corrected0_gray, rx_corrected1_gray, rx_uncorrectable0_gray,
-                    rx_uncorrectable1_gray})) begin
-      bench_fail("unknown value on a clk_lrx output");
+    if (lrx_reset_edges >= 2) begin
+      lrx_known <= 1'b1;
+    end
+    if (lrx_known) begin
+      if (branch_ports_known("rx", rx_waddr, rx_wen, rx_raddr, rx_ren) && known("rx_lock", rx_lock, 1) &&
+          known("rx_overflow_toggle", rx_overflow_toggle, 1) && known("rx_corrected0_gray", rx_corrected0_gray, 4) &&
+          known("rx_corrected1_gray", rx_corrected1_gray, 4) &&
+          known("rx_uncorrectable0_gray", rx_uncorrectable0_gray, 4) &&
+          known("rx_uncorrectable1_gray", rx_uncorrectable1_gray, 4)) begin
+        check_branch_ports("RX", rx_waddr, rx_wen, rx_raddr, rx_ren);
+      end
     end
     if (lrx_reset_edges >= 3) begin
       rx_locked_since_reset <= 1'b0;
@@ -353,7 +411,7 @@ module ifec_lane_tb;
     end else if (rx_lock) begin
       rx_locked_since_reset <= 1'b1;
     end
-    if ((lrx_reset_edges >= 3 || !rx_locked_since_reset) &&
+    if (lrx_known && (lrx_reset_edges >= 3 || !rx_locked_since_reset) &&
         {rx_corrected0_gray, rx_corrected1_gray, rx_uncorrectable0_gray, rx_uncorrectable1_gray} != '0) begin
       bench_fail($sformatf("Gray counts %h %h %h %h not zero at rst_lrx_n", rx_corrected0_gray, rx_corrected1_gray,
                            rx_uncorrectable0_gray, rx_uncorrectable1_gray));
@@ -703,6 +761,12 @@ module ifec_lane_tb;
     tx_enable = 1'b1;
     rx_enable = 1'b1;
     model = u_agent.model;
+    // The checker leaves the line levels before the first word unset. In four states they would
+    // stay X and turn every generated and decoded line word into X, so they start at level 0 here.
+    model.tx_previous_level = 2'd0;
+    model.rx_source_level = 2'd0;
+    model.rx_model_level = 2'd0;
+    model.rx_model_flag = 1'b0;
     keep_going = $test$plusargs("keep_going");
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
