@@ -124,5 +124,7 @@ set lane_view_tree 0
 
 set lane_status [get_pins {u_lane*/tx_lock u_lane*/rx_lock u_lane*/*_toggle u_lane*/rx_*_gray*}]
 set status_first_stages [get_cells {u_regs.g_lane*.u_status_sync.u_lock_sync.first_stage* u_regs.g_lane*.u_status_sync.u_toggle_sync.first_stage* u_regs.g_lane*.u_status_sync.u_count_sync.first_stage*}]
+# Status bits get the flat bound above from the lane's register to their first stage, and no hold
+# check, because each synchronizer takes either value.
 set_max_delay [expr {$status_bound + $lane_view_tree}] -ignore_clock_latency -through $lane_status -to $status_first_stages
 set_false_path -hold -through $lane_status -to $status_first_stages
