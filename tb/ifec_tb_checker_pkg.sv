@@ -218,6 +218,7 @@ package ifec_tb_checker_pkg;
     logic [1:0] tx_previous_level;
     int core_reset_edges;
     bit tx_may_end_unlocked;
+    bit tx_latency_reported;
     logic [199:0] tx_history [256];
     longint tx_history_count;
     bit tx_old_valid;
@@ -393,6 +394,7 @@ package ifec_tb_checker_pkg;
       tx_file_stream = tx_first_stream && (tx_file_words > 0);
       tx_first_stream = 1'b0;
       tx_starts[lane]++;
+      tx_latency_reported = 1'b0;
       codeword_cache_clear();
       window_reset(0);
       window_reset(1);
@@ -468,6 +470,11 @@ package ifec_tb_checker_pkg;
         latency = (last_core_edge - captured) / core_period;
         if (latency_checked && latency > worst_tx_latency) begin
           worst_tx_latency = latency;
+        end
+        if (latency_checked && latency > real'(TX_LATENCY_LIMIT) && !tx_latency_reported) begin
+          bench_note($sformatf("%s TX: host word %0d took %0.2f cycles to line word %0d", lane_text(),
+                               tx_group0_host(tx_latency_next), latency, index));
+          tx_latency_reported = 1'b1;
         end
         tx_latency_next++;
       end
@@ -1212,6 +1219,32 @@ package ifec_tb_checker_pkg;
       rx_expected_lock = marker + 2 * RX_MARKER_PERIOD;
       bench_note($sformatf("%s rst_lrx_n asserted, marker at line word %0d is sent in the fifth cycle after release",
                            lane_text(), marker));
+      if (rx_bad_confirm_next) begin
+        rx_bad_confirm(marker);
+      end
+    endfunction
+
+    // The marker after the first match has four wrong bits in its group, so the confirm goes back to
+    // search at the same offset, finds the next marker and locks two marker periods later.
+    bit rx_bad_confirm_next;
+
+    function void rx_bad_confirm(input longint marker);
+      for (int b = 0; b < 4; b++) begin
+        if (inject_count == INJECT_LIMIT) begin
+          bench_fail($sformatf("%s: more line errors than the bench holds", lane_text()));
+          return;
+        end
+        inject_epoch[inject_count] = rx_epoch + 1;
+        inject_codeword[inject_count] = CODEWORDS_PER_MARKER;
+        inject_kind[inject_count] = INJECT_BIT;
+        inject_position[inject_count] = 7 + 12 * b;
+        inject_value[inject_count] = 0;
+        inject_count++;
+      end
+      rx_expected_lock = marker + 4 * RX_MARKER_PERIOD;
+      rx_bad_confirm_next = 1'b0;
+      bench_note($sformatf("%s RX: confirm marker at line word %0d has four wrong bits", lane_text(),
+                           marker + RX_MARKER_PERIOD));
     endfunction
 
     function void lrx_reset_end();

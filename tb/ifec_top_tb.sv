@@ -906,8 +906,9 @@ module ifec_top_tb;
   //   lane 1  decoder case, clk_lrx -100 ppm
   //   lane 2  four bad markers on both sides, relock
   //   lane 3  directed decoder codewords, W1C and counter clear trials, rst_hrx_n
-  //   lane 4  rst_hrx_n, three bad RX markers
-  //   lane 5  rst_lrx_n with counts across it, host TX clock step (RX underflow), three bad TX markers
+  //   lane 4  rst_hrx_n, three bad RX markers, host RX clock step (TX overflow) and its recovery
+  //   lane 5  rst_lrx_n with counts across it, host TX clock step (RX underflow), three bad TX markers,
+  //           a second rst_lrx_n whose relock sees a bad confirm marker
   //   lane 6  rst_htx_n, host TX clock step (RX overflow), eight missing host words (TX underflow),
   //           host RX clock step (TX overflow), rst_core_n after an odd number of TX underflows
   //   lane 7  register writes, then both enables off (RX underflow), rst_htx_n, and back on through
@@ -1029,12 +1030,22 @@ module ifec_top_tb;
     check_fifo_errors("after rst_cfg_n");
     u_axi.expect_read(ADDR_RX_ENABLE, 32'h000000FF, RESP_OKAY, "RX_ENABLE after rst_cfg_n");
 
-    // host clock steps on lane 6 (TX overflow) and lane 5 (RX underflow), and counter clears against
-    // counted events on lane 3
+    // host clock steps on lanes 4 and 6 (TX overflow) and lane 5 (RX underflow), then rst_lrx_n on
+    // lane 5 with a bad confirm marker, and counter clears against counted events on lane 3.
+    // The step fills lane 4's TX FIFO beyond its level with locked clocks, so its latency is not
+    // held to the limit until rst_core_n has flushed the FIFO.
+    lane_model(4).latency_checked = 1'b0;
     fork
+      u_lane4.hrx_step(0.97, 300);
       u_lane6.hrx_step(0.97, 300);
-      u_lane5.htx_step(0.97, 300);
+      begin
+        u_lane5.htx_step(0.97, 300);
+        wait_cycles(40);
+        lane_model(5).rx_bad_confirm_next = 1'b1;
+        u_lane5.pulse_lrx_reset();
+      end
     join_none
+    expected_fifo_errors[0 + 4] = 1'b1;
     expected_fifo_errors[0 + 6] = 1'b1;
     expected_fifo_errors[24 + 5] = 1'b1;
     counter_collision_sweep(3, 4, 8);
@@ -1059,11 +1070,13 @@ module ifec_top_tb;
     lane_model(0).tx_may_end_unlocked = 1'b1;
     lock_status_mask[0] = 1'b0;
     pulse_core_reset();
+    lane_model(4).latency_checked = 1'b1;
     u_axi.wait_edges(12);
     check_fifo_errors("after rst_core_n with the TX underflow toggle of lane 6 changed");
     u_axi.expect_write(ADDR_FIFO_ERRORS, 32'h00004000, 4'b0010, RESP_OKAY, "W1C of bit 14");
     wait_case_words(8'h00, 8'h03, 1500.0);
-    wait_settled(8'hFE, 8'hFF, 1500.0, "relocks after rst_core_n");
+    // lane 4 relocks here after its overflow too, and lane 5 two marker periods late after its bad confirm
+    wait_settled(8'hFE, 8'hFF, 2600.0, "relocks after rst_core_n");
     check_model_against_case(0);
     check_model_against_case(1);
   endtask
@@ -1084,7 +1097,7 @@ module ifec_top_tb;
       test_name = "workload";
     end
     bench_note($sformatf("run %s, clk_core period %0.4f ns", test_name, core_period));
-    watchdog_ns = (test_name == "scenarios") ? 6000.0 : 5000.0;
+    watchdog_ns = (test_name == "scenarios") ? 7500.0 : 5000.0;
     run_started = 1'b1;
     case (test_name)
       "workload": run_workload();
