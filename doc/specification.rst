@@ -398,6 +398,15 @@ stream bit ``200n + b``, message ``q = (200n + b) div 136`` at offset
 ``t = (200n + b) mod 136``, which is line stream bit ``144q + t`` in line word
 ``(144q + t) div 200``.
 
+The transmit latency depends on the phase at which the TX FIFO starts. A
+sweep of every clk_hrx phase against clk_core and every marker position in the
+read schedule, with 0 to 700 ps on each pointer bit, gave 11.7 to 15.1 cycles
+from the start with the clocks frequency-locked. A FIFO that restarts after an
+error while its clocks are still off frequency (during a clock step, say) keeps
+the fill that the step left, and its latency can then stay above the limit
+(up to 18.7 cycles in the same sweep) until the next flush. The limits hold for
+FIFO starts with frequency-locked clocks.
+
 Throughput is the fewest words carried per 1,000 cycles of a port's own clock,
 over every lane and data port, after lock. With the clocks frequency-locked it
 is 1,000 on every port.

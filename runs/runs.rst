@@ -67,3 +67,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - -
      - `m1 <m1_decoder_rule.rst>`_
+   * - u2
+     - lane
+     - transmit latency sweep
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `u2 <u2_tx_latency_sweep.rst>`_
