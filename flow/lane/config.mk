@@ -40,3 +40,27 @@ export POST_RESIZE_TCL = $(LANE_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 export NUM_CORES = 8
+
+# clock tree
+# The trees run on M5 and M6 from strong LVT buffers; the skew bound keeps the
+# builder from spending skew on timing. Timing is repaired in POST_CTS_TCL,
+# once the port budgets can count from the built tree.
+export PRE_CTS_TCL = $(LANE_FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(LANE_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 50 -max_slew 60
+export LANE_FLOW_SDC ?= $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/route_report.tcl
+export POST_FINAL_REPORT_TCL = $(LANE_FLOW_DIR)/report_final.tcl
+
+# GDS: the SRAM LEFs above only place pins, and the SRAMs have no layout here.
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# typical corner for the timing views
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
