@@ -77,3 +77,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - -
      - `u2 <u2_tx_latency_sweep.rst>`_
+   * - r1
+     - lane
+     - routed, GDS; sign-off slack, electrical, clocks
+     - +21.8
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0 (router)
+     - 7,487 cells (67.6%)
+     - `r1 <r1_lane_routed.rst>`_

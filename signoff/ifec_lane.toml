@@ -4,6 +4,8 @@ patience = 3
 
 [files]
 synth = "build/lane/synth/ifec_lane.v"
+def = "build/lane/pnr/results/asap7/ifec_lane/base/6_final.def"
+gds = "build/lane/pnr/results/asap7/ifec_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
