@@ -38,7 +38,7 @@ whole run would fail stands in `signoff/pending`.
 | Hold buffers | under 10% of cell area | routed lane: 3.7% | runs/r1 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | not run yet | |
 
-Figures come from commit 50c206a and the runs named. Latency and throughput
+Figures come from commit 49c5854 and the runs named. Latency and throughput
 come from the RTL simulation; timing rests on the placement's wire estimates.
 
 ## Using the repository
@@ -53,12 +53,17 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's self-test, `signoff lock`, the function checks
-of both levels (`signoff run --only lock,design,bench`), lane synthesis, the
-lane flow through its first global placement with the constraint, macro and
-supply checks and the floorplan check, the equivalence of that placed netlist
-with the RTL, top synthesis, and `signoff run --early` on both levels. It ends
-with a line `N passed, M failed`.
+It runs the reference model's self-test, the four-state run of the lane's
+resets, `signoff lock`, the function checks of both levels (`signoff run
+--only lock,design,bench,mutants`, each with its own `--out`), lane synthesis,
+the lane flow through its first global placement with the constraint, macro
+and supply checks and the floorplan check, the equivalence of that placed
+netlist with the RTL, top synthesis, and `signoff run --early` on both levels.
+It ends with a line `N passed, M failed`; the last dry run on a clean checkout
+took about 35 minutes, most of it the top's mutants.
+
+The lane's routed layout is built by `make lane-final lane-views` and checked
+by `make lane-signoff-routed`; the top's flow stops at placement so far.
 
 | Folder | Contents |
 |---|---|
