@@ -87,3 +87,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - 0 (router)
      - 7,487 cells (67.6%)
      - `r1 <r1_lane_routed.rst>`_
+   * - w1
+     - lane
+     - whole sign-off on the routed lane
+     - +21.8
+     - 0
+     - +7.0 at FF
+     - 0
+     - 0 judged
+     - 7,487 cells (67.6%)
+     - `w1 <w1_lane_whole_signoff.rst>`_
