@@ -97,3 +97,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - 0 judged
      - 7,487 cells (67.6%)
      - `w1 <w1_lane_whole_signoff.rst>`_
+   * - r2
+     - top
+     - routed first pass, GDS merged
+     - +18.4
+     - 0
+     - -131.6 at FF
+     - 0
+     - 6,929 (router)
+     - -
+     - `r2 <r2_top_first_route.rst>`_

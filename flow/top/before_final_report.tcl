@@ -1,0 +1,6 @@
+# M8 and M9 resistance
+
+# The platform leaves M8 and M9 without resistance, and the drop analysis of
+# the final report stops on the mesh there.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
