@@ -13,10 +13,11 @@ holds the lanes, 48 interleaver SRAMs and an AXI4-Lite register file.
 <img src="doc/images/ifec_top_placed.png" width="300" alt="placed top: eight lanes stacked north to south, each with its six SRAMs in the channel above it">
 
 The design is **not signed off**. The RTL and its testbench are complete and
-pass, both levels are placed on the designed floorplan, and the lane has been
-taken through its clock tree and routing once. Clock trees, routing, GDS and
-the whole sign-off run of both levels are the next work; every check that a
-whole run would fail stands in `signoff/pending`.
+pass, both levels are placed on the designed floorplan, the lane is routed to
+GDS and has had its first whole sign-off run (crossings and gate-level
+simulation fail, runs/w1), and the top has had a first routing pass that is not
+yet clean (runs/r2). Every check that a whole run fails stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -38,7 +39,7 @@ whole run would fail stands in `signoff/pending`.
 | Hold buffers | under 10% of cell area | routed lane: 3.7% | runs/r1 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | not run yet | |
 
-Figures come from commit 49c5854 and the runs named. Latency and throughput
+Figures come from commit 29d72c7 and the runs named. Latency and throughput
 come from the RTL simulation; timing rests on the placement's wire estimates.
 
 ## Using the repository
@@ -63,7 +64,7 @@ It ends with a line `N passed, M failed`; the last dry run on a clean checkout
 took about 35 minutes, most of it the top's mutants.
 
 The lane's routed layout is built by `make lane-final lane-views` and checked
-by `make lane-signoff-routed`; the top's flow stops at placement so far.
+by `make lane-signoff-routed`; the top's routed variant by `make top-gds`.
 
 | Folder | Contents |
 |---|---|
