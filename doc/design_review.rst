@@ -106,7 +106,8 @@ is named here and lands with the first full pass; it has not run yet.
      - A macro model that returns X on a same-entry read and write is not
        caught by two-state simulation.
      - The model flags it with ``$error`` and returns X.
-     - planted fault in the sign-off configuration (planned)
+     - planted fault ``tests/faults/sram_collision.patch`` in the top's
+       sign-off configuration; its faults check passes (the bench fails on it)
    * - R12
      - minor
      - A reset pulse shorter than a clk_cfg period can reach the lane and miss
