@@ -24,7 +24,10 @@ LANE_SYNTH = build/lane/synth
 
 lane-synth: $(LANE_SYNTH)/ifec_lane.v
 
-$(LANE_SYNTH)/ifec_lane.v: $(SYNTH_RTL) tools/synth_lane.tcl $(SYNTH_SCRIPTS) $(wildcard constraints/ifec_lane_*.sdc)
+# The netlist is rebuilt when its inputs' content changes, never for a newer date alone.
+LANE_SYNTH_INPUTS = $(SYNTH_RTL) tools/synth_lane.tcl $(SYNTH_SCRIPTS) $(wildcard constraints/ifec_lane_*.sdc)
+
+$(LANE_SYNTH)/ifec_lane.v: $(shell scripts/content_stamp.sh build/stamps/lane-synth $(LANE_SYNTH_INPUTS))
 	mkdir -p $(LANE_SYNTH)
 	$(GATESYN) tools/synth_lane.tcl rtl $(LANE_SYNTH) > $(LANE_SYNTH)/synth.log 2>&1 \
 		|| { tail -n 30 $(LANE_SYNTH)/synth.log; exit 1; }
@@ -35,7 +38,9 @@ TOP_SYNTH = build/top/synth
 
 top-synth: $(TOP_SYNTH)/ifec_top.v
 
-$(TOP_SYNTH)/ifec_top.v: $(SYNTH_RTL) tools/synth_top.tcl $(SYNTH_SCRIPTS) $(wildcard constraints/ifec_top_*.sdc)
+TOP_SYNTH_INPUTS = $(SYNTH_RTL) tools/synth_top.tcl $(SYNTH_SCRIPTS) $(wildcard constraints/ifec_top_*.sdc)
+
+$(TOP_SYNTH)/ifec_top.v: $(shell scripts/content_stamp.sh build/stamps/top-synth $(TOP_SYNTH_INPUTS))
 	mkdir -p $(TOP_SYNTH)
 	$(GATESYN) tools/synth_top.tcl rtl $(TOP_SYNTH) > $(TOP_SYNTH)/synth.log 2>&1 \
 		|| { tail -n 30 $(TOP_SYNTH)/synth.log; exit 1; }
