@@ -52,14 +52,30 @@ module rx_host_gearbox (
   end
 
   // The message pattern from the line side keeps the fill at 248 bits or less.
+  // Simulation checks only. They wait for the first reset, since the fill holds any
+  // value at power-up.
+  // synthesis translate_off
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
       assert (held_steps - (send_word ? 7'(WORD_STEPS) : 7'd0) <= 7'(LAST_STEP))
         else $error("rx_host_gearbox: fill overflow at step %0d", fill_step);
       assert (message0_valid || !message1_valid)
         else $error("rx_host_gearbox: message 1 without message 0");
     end
   end
+  // synthesis translate_on
 
   always_ff @(posedge clk) begin
     if (reset) begin

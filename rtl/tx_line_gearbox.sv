@@ -126,11 +126,27 @@ module tx_line_gearbox
     line_word <= emit ? combined[WORD_BITS-1:0] : '0;
   end
 
+  // Simulation checks only. They wait for the first reset, since the fill holds any
+  // value at power-up.
+  // synthesis translate_off
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && reset_seen) begin
       assert (fill_next <= 6'(HELD_BYTES))
         else $error("tx_line_gearbox: fill of %0d bytes exceeds the buffer", fill_next);
     end
   end
+  // synthesis translate_on
 
 endmodule
