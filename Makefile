@@ -39,7 +39,7 @@ designs:
 	$(PYTHON) scripts/design_json.py
 
 # sign-off groups that need only the sources, each in its own folder
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-lock:
 	$(SIGNOFF) lock
