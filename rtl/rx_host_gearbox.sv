@@ -61,7 +61,7 @@ module rx_host_gearbox (
     reset_seen = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (reset) begin
       reset_seen <= 1'b1;
     end

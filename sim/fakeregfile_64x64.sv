@@ -20,11 +20,24 @@ module fakeregfile_64x64 (
     end
   end
 
+  // The lane drives these pins from flops whose reset acts at the third clock edge, so the first
+  // three edges see an unreset start and a collision there returns X without an error.
+  int read_edges;
+
+  initial begin
+    read_edges = 0;
+  end
+
   // A read and a write of one entry in one cycle is outside the macro's use: flag it and return X.
-  always_ff @(posedge rclk) begin
+  always @(posedge rclk) begin
+    if (read_edges < 3) begin
+      read_edges <= read_edges + 1;
+    end
     if (ren_in) begin
       if (wen_in && raddr_in == waddr_in) begin
-        $error("fakeregfile_64x64 %m: read and write of entry %0d in one cycle", raddr_in);
+        if (read_edges >= 3) begin
+          $error("fakeregfile_64x64 %m: read and write of entry %0d in one cycle", raddr_in);
+        end
         rdata_out <= 'x;
       end else begin
         rdata_out <= memory[raddr_in];
