@@ -16,9 +16,6 @@ module ifec_lane_tb;
   logic [199:0] htx_data;
   logic         htx_valid;
   logic [199:0] ltx_data;
-  logic [199:0] ltx_judged;
-  logic [199:0] htx_data_judged;
-  logic         htx_valid_judged;
   logic [199:0] lrx_data;
   logic [99:0]  lrx_flag;
   logic         tx_enable;
@@ -207,11 +204,11 @@ module ifec_lane_tb;
     .rst_htx_n  (rst_htx_n),
     .hrx_data   (hrx_data),
     .hrx_valid  (hrx_valid),
-    .ltx_data   (ltx_judged),
+    .ltx_data   (ltx_data),
     .lrx_data   (lrx_data),
     .lrx_flag   (lrx_flag),
-    .htx_data   (htx_data_judged),
-    .htx_valid  (htx_valid_judged)
+    .htx_data   (htx_data),
+    .htx_valid  (htx_valid)
   );
 
   ifec_tb_lane_checker model;
@@ -270,9 +267,9 @@ module ifec_lane_tb;
   // ---------------------------------------------------------------------------
   // output checks in every cycle
 
-  // Reset edges seen by each domain. The synchronizer passes the reset pin in two edges and the
-  // logic takes the synchronous reset at the third, so nothing is judged before that edge: before
-  // it, four-state outputs are X. From then on a control output must never be X or Z.
+  // Reset edges seen by each domain, counted before each edge. A domain is judged from the edge after
+  // the one at which its reset acts: before it, four-state outputs are X. From then on a control
+  // output must never be X or Z.
   int core_reset_edges = 0;
   int lrx_reset_edges = 0;
   int htx_reset_edges = 0;
@@ -284,11 +281,6 @@ module ifec_lane_tb;
   bit rx_locked_since_reset = 1'b0;
   longint corrected_base;
   longint uncorrectable_base;
-
-  // the agent's monitors see an idle port until the first reset of its domain has acted
-  assign ltx_judged = core_known ? ltx_data : '0;
-  assign htx_data_judged = htx_known ? htx_data : '0;
-  assign htx_valid_judged = htx_known ? htx_valid : 1'b0;
 
   function automatic int gray_value(input logic [3:0] gray);
     logic [3:0] binary;
@@ -346,7 +338,7 @@ module ifec_lane_tb;
 
   always @(posedge clk_core) begin
     core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
-    if (core_reset_edges >= 2) begin
+    if (core_reset_edges >= RESET_ACTED_EDGES - 1) begin
       core_known <= 1'b1;
     end
     if (core_known) begin
@@ -358,17 +350,17 @@ module ifec_lane_tb;
         bench_fail("unknown value on ltx_data");
       end
     end
-    if (core_reset_edges >= 3 && tx_lock !== 1'b0) begin
+    if (core_reset_edges >= RESET_ACTED_EDGES && tx_lock !== 1'b0) begin
       bench_fail("tx_lock not low during rst_core_n");
     end
-    if (core_reset_edges >= 3 && ltx_data !== '0) begin
+    if (core_reset_edges >= RESET_ACTED_EDGES && ltx_data !== '0) begin
       bench_fail("ltx_data not zero during rst_core_n");
     end
   end
 
   always @(posedge clk_hrx) begin
     hrx_reset_edges <= rst_hrx_n ? 0 : hrx_reset_edges + 1;
-    if (hrx_reset_edges >= 2) begin
+    if (hrx_reset_edges >= RESET_ACTED_EDGES - 1) begin
       hrx_known <= 1'b1;
     end
     if (hrx_known) begin
@@ -378,7 +370,7 @@ module ifec_lane_tb;
 
   always @(posedge clk_htx) begin
     htx_reset_edges <= rst_htx_n ? 0 : htx_reset_edges + 1;
-    if (htx_reset_edges >= 2) begin
+    if (htx_reset_edges >= RESET_ACTED_EDGES - 1) begin
       htx_known <= 1'b1;
     end
     if (htx_known) begin
@@ -391,7 +383,7 @@ module ifec_lane_tb;
   // Gray counts: zero through an lrx reset and until the first codeword is counted after it
   always @(posedge clk_lrx) begin
     lrx_reset_edges <= rst_lrx_n ? 0 : lrx_reset_edges + 1;
-    if (lrx_reset_edges >= 2) begin
+    if (lrx_reset_edges >= RESET_ACTED_EDGES - 1) begin
       lrx_known <= 1'b1;
     end
     if (lrx_known) begin
@@ -403,7 +395,7 @@ module ifec_lane_tb;
         check_branch_ports("RX", rx_waddr, rx_wen, rx_raddr, rx_ren);
       end
     end
-    if (lrx_reset_edges >= 3) begin
+    if (lrx_reset_edges >= RESET_ACTED_EDGES) begin
       rx_locked_since_reset <= 1'b0;
       if (rx_lock !== 1'b0) begin
         bench_fail("rx_lock not low during rst_lrx_n");
@@ -411,12 +403,12 @@ module ifec_lane_tb;
     end else if (rx_lock) begin
       rx_locked_since_reset <= 1'b1;
     end
-    if (lrx_known && (lrx_reset_edges >= 3 || !rx_locked_since_reset) &&
+    if (lrx_known && (lrx_reset_edges >= RESET_ACTED_EDGES || !rx_locked_since_reset) &&
         {rx_corrected0_gray, rx_corrected1_gray, rx_uncorrectable0_gray, rx_uncorrectable1_gray} != '0) begin
       bench_fail($sformatf("Gray counts %h %h %h %h not zero at rst_lrx_n", rx_corrected0_gray, rx_corrected1_gray,
                            rx_uncorrectable0_gray, rx_uncorrectable1_gray));
     end
-    if (lrx_reset_edges >= 3) begin
+    if (lrx_reset_edges >= RESET_ACTED_EDGES) begin
       corrected_base = model.total_corrected;
       uncorrectable_base = model.total_uncorrectable;
     end
@@ -447,11 +439,11 @@ module ifec_lane_tb;
   int tx_underflow_changes;
   int tx_overflow_changes;
   int htx_valid_falls;
-  logic last_htx_valid;
-  logic last_rx_underflow;
-  logic last_rx_overflow;
-  logic last_tx_underflow;
-  logic last_tx_overflow;
+  logic last_htx_valid = 1'b0;
+  logic last_rx_underflow = 1'b0;
+  logic last_rx_overflow = 1'b0;
+  logic last_tx_underflow = 1'b0;
+  logic last_tx_overflow = 1'b0;
 
   always @(posedge clk_htx) begin
     if (htx_reset_edges == 0 && rst_htx_n) begin
@@ -474,7 +466,7 @@ module ifec_lane_tb;
   end
 
   int tx_lock_falls;
-  logic last_tx_lock;
+  logic last_tx_lock = 1'b0;
 
   always @(posedge clk_core) begin
     if (rst_core_n && last_tx_lock && !tx_lock) begin
@@ -761,12 +753,6 @@ module ifec_lane_tb;
     tx_enable = 1'b1;
     rx_enable = 1'b1;
     model = u_agent.model;
-    // The checker leaves the line levels before the first word unset. In four states they would
-    // stay X and turn every generated and decoded line word into X, so they start at level 0 here.
-    model.tx_previous_level = 2'd0;
-    model.rx_source_level = 2'd0;
-    model.rx_model_level = 2'd0;
-    model.rx_model_flag = 1'b0;
     keep_going = $test$plusargs("keep_going");
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;

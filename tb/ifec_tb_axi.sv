@@ -26,6 +26,7 @@ module ifec_tb_axi
   // clk_cfg edge number, read at a rising edge before it counts that edge
   longint edge_count;
   int reset_edges;
+  bit cfg_judged;
   bit response_delays;
   int response_seed;
 
@@ -55,8 +56,22 @@ module ifec_tb_axi
     end else begin
       reset_edges <= 0;
     end
-    if (!rst_cfg_n && reset_edges >= 3 && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+    // handshakes judged from the edge after the one at which the cfg reset acts
+    if (reset_edges >= RESET_ACTED_EDGES - 1) begin
+      cfg_judged <= 1'b1;
+    end
+    if (!rst_cfg_n && reset_edges >= RESET_ACTED_EDGES && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
       bench_fail("AXI: a ready is high while rst_cfg_n is low");
+    end
+    if (cfg_judged && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
+      bench_fail($sformatf("AXI: handshake unknown (awready %b wready %b bvalid %b arready %b rvalid %b)",
+                           s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+    end
+    if (cfg_judged && s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata})) begin
+      bench_fail($sformatf("AXI: read response unknown (%b %h)", s_axi_rresp, s_axi_rdata));
+    end
+    if (cfg_judged && s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) begin
+      bench_fail("AXI: write response unknown");
     end
   end
 

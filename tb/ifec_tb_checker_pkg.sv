@@ -37,6 +37,26 @@ package ifec_tb_checker_pkg;
         host_capture_index[slot] = -1;
         rx_capture_index[slot] = -1;
       end
+      for (int slot = 0; slot < 4096; slot++) begin
+        rx_decoded[slot] = '0;
+        rx_decoded_flags[slot] = '0;
+      end
+      for (int slot = 0; slot < 256; slot++) begin
+        tx_history[slot] = '0;
+        rx_stream_words[slot] = '0;
+        rx_history[slot] = '0;
+        rx_old_words[slot] = '0;
+      end
+      for (int slot = 0; slot < 64; slot++) begin
+        aligned_cache[slot] = '0;
+      end
+      for (int slot = 0; slot < 16; slot++) begin
+        codeword_cache[slot] = '0;
+      end
+      for (int symbol = 0; symbol < 72; symbol++) begin
+        source_level_error[symbol] = 2'd0;
+        source_flag[symbol] = 1'b0;
+      end
       tx_candidates = 64'd1;
       rx_candidates = 64'd1;
       tx_first_stream = 1'b1;
@@ -215,8 +235,9 @@ package ifec_tb_checker_pkg;
     real tx_garbage_until;
     bit tx_file_stream;
     bit tx_first_stream;
-    logic [1:0] tx_previous_level;
+    logic [1:0] tx_previous_level = 2'd0;
     int core_reset_edges;
+    bit core_judged;
     bit tx_may_end_unlocked;
     bit tx_latency_reported;
     logic [199:0] tx_history [256];
@@ -513,7 +534,7 @@ package ifec_tb_checker_pkg;
     longint rx_pending_origin = -1;
     int rx_epoch;
     longint rx_junction;
-    logic [1:0] rx_source_level;
+    logic [1:0] rx_source_level = 2'd0;
     longint rx_removed [32];
     int rx_removed_count;
     int inject_count;
@@ -523,7 +544,7 @@ package ifec_tb_checker_pkg;
     int inject_position [INJECT_LIMIT];
     int inject_value [INJECT_LIMIT];
     longint source_codeword_index = -1;
-    logic [143:0] source_codeword;
+    logic [143:0] source_codeword = '0;
     logic [1:0] source_level_error [72];
     logic source_flag [72];
 
@@ -618,9 +639,10 @@ package ifec_tb_checker_pkg;
     bit rx_sending;
     bit rx_driven;
     longint rx_driven_index;
-    logic [299:0] rx_driven_word;
+    logic [299:0] rx_driven_word = '0;
     real rx_capture [RING];
     longint rx_capture_index [RING];
+    int lrx_reset_edges;
 
     function real rx_capture_time(input longint index);
       if (index < 0 || rx_capture_index[index % RING] != index) begin
@@ -635,14 +657,14 @@ package ifec_tb_checker_pkg;
     logic [199:0] rx_decoded [4096];
     logic [199:0] rx_decoded_flags [4096];
     longint rx_captured_count;
-    logic [1:0] rx_model_level;
-    logic rx_model_flag;
+    logic [1:0] rx_model_level = 2'd0;
+    logic rx_model_flag = 1'b0;
     bit rx_stream_active;
     longint rx_lock_word;
     longint rx_bit_origin;
     longint rx_next_codeword;
     longint rx_stop_word = NEVER;
-    logic [511:0] rx_message_buffer;
+    logic [511:0] rx_message_buffer = '0;
     int rx_message_fill;
     longint rx_words_made;
     logic [199:0] rx_stream_words [256];
@@ -798,6 +820,7 @@ package ifec_tb_checker_pkg;
     bit rx_first_stream;
     bit rx_may_end_unlocked;
     int htx_reset_edges;
+    bit htx_judged;
 
     function bit rx_drop_allowed();
       return now() < rx_drop_allowed_until || rx_captured_count > rx_drop_allowed_from_word;
@@ -984,12 +1007,22 @@ package ifec_tb_checker_pkg;
       end
     endfunction
 
+    // ltx_data is judged from the first core reset on. The checks after a reset take the transmit
+    // pipeline as flushed, which needs the reset to act for as many clk_core edges as the transmit
+    // latency limit, so a shorter reset fails the bench.
     function void core_edge(input real time_ns, input bit reset_n);
       last_core_edge = time_ns;
       if (!reset_n) begin
         core_reset_edges++;
       end else begin
+        if (core_reset_edges > 0 && core_reset_edges < TX_LATENCY_LIMIT) begin
+          bench_fail($sformatf("%s: rst_core_n low for %0d clk_core edges, fewer than the %0d of the transmit pipeline",
+                               lane_text(), core_reset_edges, TX_LATENCY_LIMIT));
+        end
         core_reset_edges = 0;
+      end
+      if (core_reset_edges >= RESET_ACTED_EDGES) begin
+        core_judged = 1'b1;
       end
     endfunction
 
@@ -997,9 +1030,16 @@ package ifec_tb_checker_pkg;
       logic [199:0] bits;
       logic [199:0] unused_flags;
       logic previous_flag;
+      if (!core_judged) begin
+        return;
+      end
+      if ($isunknown(levels)) begin
+        bench_fail($sformatf("%s TX: ltx_data unknown (%h)", lane_text(), levels));
+        return;
+      end
       previous_flag = 1'b0;
       line_decode(levels, '0, tx_previous_level, previous_flag, bits, unused_flags);
-      if (core_reset_edges >= 4 && levels != '0) begin
+      if (core_reset_edges >= RESET_ACTED_EDGES && levels != '0) begin
         bench_fail($sformatf("%s TX: ltx_data not zero during rst_core_n", lane_text()));
       end
       case (tx_state)
@@ -1031,7 +1071,17 @@ package ifec_tb_checker_pkg;
       return rx_driven_word;
     endfunction
 
-    function void lrx_edge(input real time_ns);
+    // the same for the receive pipeline behind the RX FIFO, with the receive latency limit
+    function void lrx_edge(input real time_ns, input bit reset_n);
+      if (!reset_n) begin
+        lrx_reset_edges++;
+      end else begin
+        if (lrx_reset_edges > 0 && lrx_reset_edges < RX_LATENCY_LIMIT) begin
+          bench_fail($sformatf("%s: rst_lrx_n low for %0d clk_lrx edges, fewer than the %0d of the receive pipeline",
+                               lane_text(), lrx_reset_edges, RX_LATENCY_LIMIT));
+        end
+        lrx_reset_edges = 0;
+      end
       if (rx_driven) begin
         rx_capture[rx_driven_index % RING] = time_ns;
         rx_capture_index[rx_driven_index % RING] = rx_driven_index;
@@ -1049,10 +1099,21 @@ package ifec_tb_checker_pkg;
       end else begin
         htx_reset_edges = 0;
       end
+      // htx_data and htx_valid are judged from the first htx reset on
+      if (htx_reset_edges >= RESET_ACTED_EDGES) begin
+        htx_judged = 1'b1;
+      end
     endfunction
 
-    function void htx_sample(input bit valid, input logic [199:0] data);
-      if (htx_reset_edges >= 3 && valid) begin
+    function void htx_sample(input logic valid, input logic [199:0] data);
+      if (!htx_judged) begin
+        return;
+      end
+      if ($isunknown(valid) || $isunknown(data)) begin
+        bench_fail($sformatf("%s RX: htx_valid %b or htx_data unknown", lane_text(), valid));
+        return;
+      end
+      if (htx_reset_edges >= RESET_ACTED_EDGES && valid) begin
         bench_fail($sformatf("%s RX: htx_valid high during rst_htx_n", lane_text()));
       end
       if (!valid && data != '0) begin

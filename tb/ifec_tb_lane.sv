@@ -125,7 +125,7 @@ module ifec_tb_lane
   end
 
   always @(posedge clk_lrx) begin
-    model.lrx_edge(now());
+    model.lrx_edge(now(), rst_lrx_n);
   end
 
   always @(posedge clk_htx) begin

@@ -10,6 +10,11 @@ package ifec_tb_pkg;
   localparam int TX_LATENCY_LIMIT = 16;
   localparam int RX_LATENCY_LIMIT = 18;
 
+  // A reset pin passes two synchronizer flops and acts at the third rising edge of its clock with
+  // the pin low. Before that edge a domain starts from whatever state it powered up in, so nothing
+  // of it is judged.
+  localparam int RESET_ACTED_EDGES = 3;
+
   // register map
   localparam logic [11:0] ADDR_IDENT = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;

@@ -16,8 +16,8 @@ module ifec_top_tb;
     default: u_lane7.call; \
   endcase
 
-  logic         clk_core;
-  logic         clk_cfg;
+  logic         clk_core = 1'b0;
+  logic         clk_cfg = 1'b0;
   logic         rst_core_n;
   logic         rst_cfg_n;
   logic [7:0]   clk_hrx;
@@ -233,7 +233,7 @@ module ifec_top_tb;
   // run state
 
   string test_name;
-  logic [31:0] expected_fifo_errors;
+  logic [31:0] expected_fifo_errors = '0;
   logic [15:0] lock_status_mask = 16'hFFFF;
   real watchdog_ns;
   bit run_started;
@@ -312,6 +312,13 @@ module ifec_top_tb;
         case_host_out_words[slot] > CASE_WORDS) begin
       bench_fail($sformatf("case %s: word counts in meta.txt missing or too large", name));
       return;
+    end
+    for (int index = base; index < base + CASE_WORDS; index++) begin
+      case_host_in[index] = '0;
+      case_line_out[index] = '0;
+      case_line_out_precoded[index] = '0;
+      case_line_in[index] = '0;
+      case_host_out[index] = '0;
     end
     $readmemh({folder, "host_in.hex"}, case_host_in, base, base + case_host_in_words[slot] - 1);
     $readmemh({folder, "line_out.hex"}, case_line_out, base, base + case_line_out_words[slot] - 1);
