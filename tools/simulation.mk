@@ -1,6 +1,7 @@
-# Four-state simulation rules, included by the project Makefile and run from the project root
+# Simulation rules, included by the project Makefile and run from the project root
 
 POPPY ?= poppy
+SIM_THREADS ?= 2
 
 .PHONY: fourstate
 
@@ -8,7 +9,7 @@ POPPY ?= poppy
 # FOURSTATE_RTL points the run at another RTL folder, FOURSTATE_DIR keeps its files apart.
 FOURSTATE_RTL ?= rtl
 FOURSTATE_DIR ?= build/fourstate
-FOURSTATE_THREADS ?= 4
+FOURSTATE_THREADS ?= $(SIM_THREADS)
 FOURSTATE_BENCH = tb/ifec_tb_pkg.sv tb/ifec_tb_checker_pkg.sv tb/ifec_tb_lane.sv tb/ifec_lane_tb.sv
 FOURSTATE_FILES = $(patsubst rtl/%,$(FOURSTATE_RTL)/%,$(LANE_RTL)) $(SIM_MODELS) $(FOURSTATE_BENCH)
 FOURSTATE_LOG = $(FOURSTATE_DIR)/resets.log
@@ -27,3 +28,83 @@ fourstate:
 	grep -q '^finish ' $(FOURSTATE_STATUS) || { echo "fourstate: run did not reach \$$finish"; exit 1; }
 	grep -q '^BENCH PASS$$' $(FOURSTATE_LOG) || { tail -n 20 $(FOURSTATE_LOG); echo "fourstate: no BENCH PASS"; exit 1; }
 	grep -E '^\[.*\] TX lock' $(FOURSTATE_LOG)
+
+# The top bench's scenarios in four states: resets of the core, cfg and single lane domains in
+# mid-traffic, with every lane's SRAM pins and status outputs, the AXI handshakes and the data
+# ports checked for X from the edge after each domain's reset acts.
+FOURSTATE_TOP_RTL ?= $(FOURSTATE_RTL)
+FOURSTATE_TOP_DIR ?= build/fourstate_top
+FOURSTATE_TOP_BENCH = tb/ifec_tb_pkg.sv tb/ifec_tb_checker_pkg.sv tb/ifec_tb_lane.sv tb/ifec_tb_axi.sv tb/ifec_top_tb.sv \
+	tb/fourstate/ifec_tb_lane_known.sv tb/fourstate/ifec_top_fourstate.sv
+FOURSTATE_TOP_FILES = $(patsubst rtl/%,$(FOURSTATE_TOP_RTL)/%,$(TOP_RTL)) $(SIM_MODELS) $(FOURSTATE_TOP_BENCH)
+FOURSTATE_TOP_LOG = $(FOURSTATE_TOP_DIR)/scenarios.log
+FOURSTATE_TOP_STATUS = $(FOURSTATE_TOP_DIR)/scenarios.status
+
+.PHONY: fourstate-top
+
+# A hang is cut after five minutes; the run takes about ten seconds.
+fourstate-top:
+	mkdir -p $(FOURSTATE_TOP_DIR)
+	rm -f $(FOURSTATE_TOP_LOG) $(FOURSTATE_TOP_STATUS)
+	printf '%s\n' $(FOURSTATE_TOP_FILES) > $(FOURSTATE_TOP_DIR)/files.f
+	timeout 300 $(POPPY) sim -f $(FOURSTATE_TOP_DIR)/files.f --top ifec_top_tb --timescale 1ns/1ps --seed 1 \
+		--threads $(SIM_THREADS) --status $(FOURSTATE_TOP_STATUS) --status-ended \
+		+test=scenarios +period_ns=0.8889 > $(FOURSTATE_TOP_LOG) 2>&1 \
+		|| { status=$$?; grep -m 5 'BENCH FAIL' $(FOURSTATE_TOP_LOG); tail -n 5 $(FOURSTATE_TOP_LOG); \
+		     echo "fourstate-top: simulator exit status $$status"; exit 1; }
+	! grep -E 'BENCH FAIL|ERROR|FATAL|[Aa]ssertion' $(FOURSTATE_TOP_LOG)
+	grep -q '^finish ' $(FOURSTATE_TOP_STATUS) || { echo "fourstate-top: run did not reach \$$finish"; exit 1; }
+	grep -q '^BENCH PASS$$' $(FOURSTATE_TOP_LOG) || { tail -n 20 $(FOURSTATE_TOP_LOG); echo "fourstate-top: no BENCH PASS"; exit 1; }
+	grep -E 'rst_(core|cfg|hrx|lrx|htx)_n asserted' $(FOURSTATE_TOP_LOG)
+
+# Workload figures against the specification's targets. The script must first reject every
+# bad log of tests/cases/bench_figures.
+BENCH_FIGURES_DIR ?= build/figures
+BENCH_FIGURES = python3 scripts/bench_figures.py --limits signoff/ifec_top.limits.toml
+BENCH_FIGURES_FILES = $(TOP_RTL) $(SIM_MODELS) tb/ifec_tb_pkg.sv tb/ifec_tb_checker_pkg.sv tb/ifec_tb_lane.sv \
+	tb/ifec_tb_axi.sv tb/ifec_top_tb.sv
+
+.PHONY: bench-figures
+
+bench-figures:
+	mkdir -p $(BENCH_FIGURES_DIR)
+	for log in tests/cases/bench_figures/*.log; do \
+	  ! $(BENCH_FIGURES) --log $$log --csv /dev/null > /dev/null \
+	    || { echo "bench-figures: $$log was not rejected"; exit 1; }; \
+	done
+	printf '%s\n' $(BENCH_FIGURES_FILES) > $(BENCH_FIGURES_DIR)/files.f
+	timeout 300 $(POPPY) sim -f $(BENCH_FIGURES_DIR)/files.f --top ifec_top_tb --timescale 1ns/1ps --seed 1 \
+		--threads $(SIM_THREADS) +test=workload +period_ns=0.8889 > $(BENCH_FIGURES_DIR)/workload.log 2>&1 \
+		|| { status=$$?; tail -n 5 $(BENCH_FIGURES_DIR)/workload.log; echo "bench-figures: simulator exit status $$status"; exit 1; }
+	$(BENCH_FIGURES) --log $(BENCH_FIGURES_DIR)/workload.log --csv $(BENCH_FIGURES_DIR)/bench_figures.csv
+
+# Scan shift through every chain of the lane's final netlist and of the routed top with the
+# lanes' final netlists, on the kit's cell models with scan_en high and one test clock on
+# every clock port. The self-test swaps the scan inputs of two flops of a lane chain and
+# passes only when the simulation fails that chain.
+FLOW_HOME ?= /opt/orfs/flow
+SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_SIMULATOR = $(POPPY) sim -f {files} --top {top} -nospecify --threads $(SIM_THREADS) --timescale 1ns/1ps
+SCAN_SHIFT_DIR ?= build/scan_shift
+SCAN_TIMEOUT ?= 900
+SCAN_LANE_NETLIST ?= build/lane/pnr/results/asap7/ifec_lane/base/6_final.v
+SCAN_LANE_REPORT ?= build/lane/pnr/reports/asap7/ifec_lane/base/scan_chains.txt
+SCAN_TOP_NETLIST ?= build/top/pnr/results/asap7/ifec_top/routed/6_final.v
+SCAN_TOP_REPORT ?= build/top/pnr/reports/asap7/ifec_top/routed/scan_chains.txt
+SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(SCAN_CELLS) --simulator '$(SCAN_SIMULATOR)' --timeout $(SCAN_TIMEOUT)
+SCAN_LANE_ARGS = --netlist $(SCAN_LANE_NETLIST) --top ifec_lane --clocks clk_core,clk_hrx,clk_lrx,clk_htx
+
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-selftest
+
+scan-shift: scan-shift-selftest scan-shift-lane scan-shift-top
+
+scan-shift-lane:
+	$(SCAN_SHIFT) $(SCAN_LANE_ARGS) --report ifec_lane=$(SCAN_LANE_REPORT) --work $(SCAN_SHIFT_DIR)/lane
+
+scan-shift-top:
+	$(SCAN_SHIFT) --netlist $(SCAN_TOP_NETLIST) --block $(SCAN_LANE_NETLIST) --top ifec_top \
+		--clocks clk_core,clk_cfg,clk_hrx,clk_lrx,clk_htx \
+		--report ifec_top=$(SCAN_TOP_REPORT) --report ifec_lane=$(SCAN_LANE_REPORT) --work $(SCAN_SHIFT_DIR)/top
+
+scan-shift-selftest:
+	$(SCAN_SHIFT) $(SCAN_LANE_ARGS) --self-test --work $(SCAN_SHIFT_DIR)/lane
