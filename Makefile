@@ -65,7 +65,7 @@ top-early:
 early: lane-early top-early
 
 # what CI runs, in order; every step must pass
-CI_STEPS = model fourstate signoff-lock lane-function top-function lane-synth lane-gpl-ci lane-gpl-equivalence \
+CI_STEPS = model fourstate fourstate-top bench-figures signoff-lock lane-function top-function lane-synth lane-gpl-ci lane-gpl-equivalence \
 	top-synth lane-early top-early
 
 ci:
