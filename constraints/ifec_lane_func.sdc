@@ -15,9 +15,16 @@ set_case_analysis 0 [get_ports scan_in*]
 source constraints/ifec_lane_shared.sdc
 
 # scan outputs
-set scan_clock [at_mean_arrival clk_core]
-set_output_delay {*}$scan_clock -max 1000 [get_ports scan_out*]
-set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+# Each chain stays in one clock domain, so its scan_out is timed on that domain's clock. The
+# table follows the chain map of the scan stitch.
+foreach {chain_clock first_chain last_chain} {clk_hrx 0 4 clk_core 5 10 clk_lrx 11 22 clk_htx 23 23} {
+    set scan_clock [at_mean_arrival $chain_clock]
+    for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
+        set scan_output [get_ports [format {scan_out[%d]} $chain]]
+        set_output_delay {*}$scan_clock -max 1000 $scan_output
+        set_output_delay {*}$scan_clock -min 0 $scan_output
+    }
+}
 
 # The scan flops come in after the floorplan, and from then on the chain ends drive scan_out.
 if {[llength [get_pins -quiet -hierarchical */SI]]} {

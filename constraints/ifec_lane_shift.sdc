@@ -17,7 +17,16 @@ set_input_delay {*}$scan_clock -max 1000 [get_ports scan_en]
 set_input_delay {*}$scan_clock -min 0 [get_ports scan_en]
 
 # scan chains
-set_input_delay {*}$scan_clock -max 1000 [get_ports scan_in*]
-set_input_delay {*}$scan_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$scan_clock -max 1000 [get_ports scan_out*]
-set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+# Each chain stays in one clock domain, so its scan_in and scan_out are timed on that domain's
+# clock. The table follows the chain map of the scan stitch.
+foreach {chain_clock first_chain last_chain} {clk_hrx 0 4 clk_core 5 10 clk_lrx 11 22 clk_htx 23 23} {
+    set chain_clock_arrival [at_mean_arrival $chain_clock]
+    for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
+        set scan_input [get_ports [format {scan_in[%d]} $chain]]
+        set scan_output [get_ports [format {scan_out[%d]} $chain]]
+        set_input_delay {*}$chain_clock_arrival -max 1000 $scan_input
+        set_input_delay {*}$chain_clock_arrival -min 0 $scan_input
+        set_output_delay {*}$chain_clock_arrival -max 1000 $scan_output
+        set_output_delay {*}$chain_clock_arrival -min 0 $scan_output
+    }
+}

@@ -7,13 +7,20 @@ read_sdc $::env(LANE_FLOW_SDC)
 
 # Scan inputs
 # The functional constraints hold scan_in at 0, so repair would leave the chain
-# heads alone. Shift mode times them from clk_core's mean arrival with a zero
-# minimum delay, and the nets from the port buffers are long, so from here on
-# they are free, for hold and slew repair. Their setup belongs to shift mode.
-set scan_inputs [get_ports scan_in*]
-unset_case_analysis $scan_inputs
-set_input_delay {*}[at_mean_arrival clk_core] 0 $scan_inputs
-set_false_path -setup -from $scan_inputs
+# heads alone. Shift mode times each one from the mean arrival of its chain's
+# clock with a zero minimum delay, and the nets from the port buffers are long,
+# so from here on they are free, for hold and slew repair. The chain's clock is
+# read from the stitch report. Their setup belongs to shift mode.
+set chain_report [open $::env(REPORTS_DIR)/scan_chains.txt]
+gets $chain_report
+while { [gets $chain_report line] >= 0 } {
+  lassign $line chain chain_clock
+  set scan_input [get_ports [format {scan_in[%d]} $chain]]
+  unset_case_analysis $scan_input
+  set_input_delay {*}[at_mean_arrival $chain_clock] 0 $scan_input
+  set_false_path -setup -from $scan_input
+}
+close $chain_report
 
 estimate_parasitics -placement
 repair_timing_helper
