@@ -16,6 +16,8 @@ help:
 	@echo "make signoff-function lock, design and bench sign-off of both levels"
 	@echo "make early            early sign-off of both levels"
 	@echo "make ci               what CI runs"
+	@echo "make signoff          rebuild both levels to GDS, run sign-off and the own checks"
+	@echo "make views            hand-off views of both levels"
 
 # reference model
 model:
@@ -71,11 +73,46 @@ CI_STEPS = model fourstate fourstate-top bench-figures signoff-lock lane-functio
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
+# Whole sign-off of both levels, outside CI. The build stops at its first failure,
+# then every check runs and the run ends with the list of those that failed.
+LANE_SIGNOFF_OUT = $(BUILD)/signoff/ifec_lane
+TOP_SIGNOFF_OUT = $(BUILD)/signoff/ifec_top
+SIGNOFF_BUILD = lane-synth lane-final lane-views top-synth top-layout top-views top-routed-picture
+SIGNOFF_CHECKS = lane-signoff top-signoff flat-timing targets-check offset-table checks-self-test \
+	scan-shift fourstate fourstate-top bench-figures
+
+.PHONY: signoff signoff-build lane-signoff top-signoff top-layout views
+
+signoff: signoff-build
+	LANE_SIGNOFF=$(LANE_SIGNOFF_OUT) scripts/run_steps.sh $(SIGNOFF_CHECKS)
+
+signoff-build:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
+
+top-layout:
+	$(MAKE) --no-print-directory top-routed-floorplan
+	$(MAKE) --no-print-directory top-routed-place
+	$(MAKE) --no-print-directory top-cts
+	$(MAKE) --no-print-directory top-grt
+	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-gds
+
+lane-signoff:
+	$(SIGNOFF) run signoff/ifec_lane.toml -j $(SIGNOFF_CORES) --out $(LANE_SIGNOFF_OUT)
+
+top-signoff:
+	$(SIGNOFF) run signoff/ifec_top.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF_OUT)
+
+# hand-off views of both levels: GDS, LEF, Liberty SS/TT/FF, netlist, SPEF and SDC
+views: lane-views top-views
+
 -include tools/synthesis.mk
 -include tools/flow.mk
 -include tools/simulation.mk
 -include flow/lane/Makefile.inc
 -include flow/top/Makefile.inc
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
