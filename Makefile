@@ -86,8 +86,9 @@ SIGNOFF_CHECKS = lane-signoff top-signoff flat-timing targets-check offset-table
 signoff: signoff-build
 	LANE_SIGNOFF=$(LANE_SIGNOFF_OUT) scripts/run_steps.sh $(SIGNOFF_CHECKS)
 
+# One make a step, so that each step reads the content stamps that the step before it left.
 signoff-build:
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
+	for step in $(SIGNOFF_BUILD); do $(MAKE) --no-print-directory $$step || exit 1; done
 
 top-layout:
 	$(MAKE) --no-print-directory top-routed-floorplan
