@@ -18,9 +18,11 @@ set_case_analysis 0 [get_ports scan_in*]
 source constraints/ifec_top_shared.sdc
 
 # scan outputs
-set scan_clock [at_mean_arrival clk_core]
-set_output_delay {*}$scan_clock -max 1000 [get_ports scan_out*]
-set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+for {set chain 0} {$chain < 195} {incr chain} {
+    set scan_output [get_ports [format {scan_out[%d]} $chain]]
+    set_output_delay {*}[scan_chain_clock $chain] -max 1000 $scan_output
+    set_output_delay {*}[scan_chain_clock $chain] -min 0 $scan_output
+}
 
 # The scan flops come in after the floorplan, and from then on the chain ends drive scan_out.
 if {[llength [get_pins -quiet -hierarchical */SI]]} {

@@ -17,23 +17,82 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# lane port registers
+# The registers behind the host and line ports sit inside the lanes, where the sign-off reference
+# (the mean clock arrival at the registers) cannot see them: the lane's view gives only its clock
+# pin. Each port is therefore timed against a virtual copy of its clock whose source latency is that
+# mean arrival, the top's tree to the lane pin plus the lane's own tree. Values in ps at FF and SS:
+# the top's part from the routed top, the lane's from its routed database.
+set ::lane_register_arrival {
+    clk_core {231 364}
+    clk_hrx  {101 182}
+    clk_lrx  {153 256}
+    clk_htx  {115 189}
+}
+
+# A latency serves every corner of a session and is taken pessimistically at both ends of a path,
+# so a pair of FF and SS values would put the SS arrival into the FF hold checks. Sign-off times one
+# corner a session and takes that corner's value. The flow times both corners together and takes
+# the mean of the two, which moves each check by at most 70 ps, less than its margin here.
+set ::lane_register_clocks {}
+proc lane_register_clock { clock lane_clock } {
+    set name ${clock}_lane
+    if {$name ni $::lane_register_clocks} {
+        lappend ::lane_register_clocks $name
+        create_clock -name $name -period [get_property [get_clocks $clock] period]
+        set_clock_uncertainty -setup 27 [get_clocks $name]
+        set_clock_uncertainty -hold 8 [get_clocks $name]
+        lassign [dict get $::lane_register_arrival $lane_clock] fast slow
+        set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
+        if {$role eq "fast"} {
+            set latency $fast
+        } elseif {$role eq "slow"} {
+            set latency $slow
+        } else {
+            set latency [expr {($fast + $slow) / 2.0}]
+        }
+        set_clock_latency -source $latency [get_clocks $name]
+    }
+    return $name
+}
+
 # host and line words, lane by lane
 foreach lane {0 1 2 3 4 5 6 7} {
-    set hrx_clock [at_mean_arrival clk_hrx$lane]
-    set_input_delay {*}$hrx_clock -max 380 [get_ports hrx${lane}_*]
-    set_input_delay {*}$hrx_clock -min 0 [get_ports hrx${lane}_*]
+    set hrx_clock [lane_register_clock clk_hrx$lane clk_hrx]
+    set_input_delay -clock $hrx_clock -max 380 [get_ports hrx${lane}_*]
+    set_input_delay -clock $hrx_clock -min 0 [get_ports hrx${lane}_*]
 
-    set core_clock [at_mean_arrival clk_core]
-    set_output_delay {*}$core_clock -max 400 [get_ports ltx${lane}_*]
-    set_output_delay {*}$core_clock -min 0 [get_ports ltx${lane}_*]
+    set core_clock [lane_register_clock clk_core clk_core]
+    set_output_delay -clock $core_clock -max 400 [get_ports ltx${lane}_*]
+    set_output_delay -clock $core_clock -min 0 [get_ports ltx${lane}_*]
 
-    set lrx_clock [at_mean_arrival clk_lrx$lane]
-    set_input_delay {*}$lrx_clock -max 360 [get_ports lrx${lane}_*]
-    set_input_delay {*}$lrx_clock -min 0 [get_ports lrx${lane}_*]
+    set lrx_clock [lane_register_clock clk_lrx$lane clk_lrx]
+    set_input_delay -clock $lrx_clock -max 360 [get_ports lrx${lane}_*]
+    set_input_delay -clock $lrx_clock -min 0 [get_ports lrx${lane}_*]
 
-    set htx_clock [at_mean_arrival clk_htx$lane]
-    set_output_delay {*}$htx_clock -max 380 [get_ports htx${lane}_*]
-    set_output_delay {*}$htx_clock -min 0 [get_ports htx${lane}_*]
+    set htx_clock [lane_register_clock clk_htx$lane clk_htx]
+    set_output_delay -clock $htx_clock -max 380 [get_ports htx${lane}_*]
+    set_output_delay -clock $htx_clock -min 0 [get_ports htx${lane}_*]
+}
+
+# scan chains
+# Lane i carries chains 24i to 24i+23 in the lane's chain map (clk_hrx 5, clk_core 6, clk_lrx 12,
+# clk_htx 1), and the top's own chains 192 to 194 are on clk_cfg. Each chain's ports are timed on
+# its own clock, the lane's through the virtual copies above.
+proc scan_chain_clock { chain } {
+    if {$chain >= 192} {
+        return [at_mean_arrival clk_cfg]
+    }
+    set lane [expr {$chain / 24}]
+    set index [expr {$chain % 24}]
+    if {$index < 5} {
+        return [list -clock [lane_register_clock clk_hrx$lane clk_hrx]]
+    } elseif {$index < 11} {
+        return [list -clock [lane_register_clock clk_core clk_core]]
+    } elseif {$index < 23} {
+        return [list -clock [lane_register_clock clk_lrx$lane clk_lrx]]
+    }
+    return [list -clock [lane_register_clock clk_htx$lane clk_htx]]
 }
 
 # clk_cfg: AXI4-Lite
@@ -117,14 +176,20 @@ set_false_path -hold -from $enable_registers -to [get_pins {u_lane*/tx_enable u_
 # hold check.
 set status_bound 700
 
-# The lane's timing view starts these paths at its clock pin. The present view comes from the placed
-# lane with ideal clocks, so its arcs hold no tree. A view taken after the lane's clock tree carries
-# the tree's insertion delay (planned at 300 ps) inside each arc, and that delay must be added here.
-set lane_view_tree 0
-
-set lane_status [get_pins {u_lane*/tx_lock u_lane*/rx_lock u_lane*/*_toggle u_lane*/rx_*_gray*}]
+# The lane's timing view starts these paths at its clock pin and carries the lane's own tree inside
+# each arc, so each bound adds that tree at SS.
+set lane_tree {clk_core 179 clk_hrx 173 clk_lrx 200 clk_htx 175}
+set lane_status_pins {
+    clk_core {tx_lock tx_underflow_toggle}
+    clk_hrx  {tx_overflow_toggle}
+    clk_lrx  {rx_lock rx_overflow_toggle rx_*_gray*}
+    clk_htx  {rx_underflow_toggle}
+}
 set status_first_stages [get_cells {u_regs.g_lane*.u_status_sync.u_lock_sync.first_stage* u_regs.g_lane*.u_status_sync.u_toggle_sync.first_stage* u_regs.g_lane*.u_status_sync.u_count_sync.first_stage*}]
-# Status bits get the flat bound above from the lane's register to their first stage, and no hold
-# check, because each synchronizer takes either value.
-set_max_delay [expr {$status_bound + $lane_view_tree}] -ignore_clock_latency -through $lane_status -to $status_first_stages
-set_false_path -hold -through $lane_status -to $status_first_stages
+dict for {lane_clock pins} $lane_status_pins {
+    set lane_status [get_pins [lmap pin $pins { string cat u_lane*/ $pin }]]
+    # Status bits get the flat bound above from the lane's register to their first stage, and no
+    # hold check, because each synchronizer takes either value.
+    set_max_delay [expr {$status_bound + [dict get $lane_tree $lane_clock]}] -ignore_clock_latency -through $lane_status -to $status_first_stages
+    set_false_path -hold -through $lane_status -to $status_first_stages
+}

@@ -14,13 +14,19 @@ foreach lane {0 1 2 3 4 5 6 7} {
 source constraints/ifec_top_shared.sdc
 
 # scan enable
-# scan_en stays free here, so the shift paths through the clock gates are timed and repaired.
-set scan_clock [at_mean_arrival clk_core]
+# scan_en stays free here, so the shift paths through the clock gates are timed and repaired. Most
+# of its loads are the lanes' clock gates and scan flops on clk_core.
+set scan_clock [scan_chain_clock 5]
 set_input_delay {*}$scan_clock -max 1000 [get_ports scan_en]
 set_input_delay {*}$scan_clock -min 0 [get_ports scan_en]
 
 # scan chains
-set_input_delay {*}$scan_clock -max 1000 [get_ports scan_in*]
-set_input_delay {*}$scan_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$scan_clock -max 1000 [get_ports scan_out*]
-set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+for {set chain 0} {$chain < 195} {incr chain} {
+    set scan_input [get_ports [format {scan_in[%d]} $chain]]
+    set scan_output [get_ports [format {scan_out[%d]} $chain]]
+    set chain_clock [scan_chain_clock $chain]
+    set_input_delay {*}$chain_clock -max 1000 $scan_input
+    set_input_delay {*}$chain_clock -min 0 $scan_input
+    set_output_delay {*}$chain_clock -max 1000 $scan_output
+    set_output_delay {*}$chain_clock -min 0 $scan_output
+}

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
       if { ![dict exists $new_nets $key] } {
         set name "[$inst getName]_[string tolower [string range $key 0 4]]"
         set tie [odb::dbInst_create $block $master $name]
-        set tie_net [odb::dbNet_create $block $name]
+        set tie_net [odb::dbNet_create $block ${name}_net]
         [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
         lappend ties $tie $tie_net
         dict set new_nets $key $tie_net

@@ -3,10 +3,12 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 export FLOW_VARIANT = routed
-# The 128x64 register file's supply bars reach to 0.048 um from its pin edge,
-# so with the macro turned R90 the router finds no access to 49 of its pins.
-# A run-time copy starts them at 0.096 um, as in the 64x64 view.
-export SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(WORK_HOME)/objects/sram_views/fakeregfile_128x64.lef
+# Run-time copies of the register files' views (rules in Makefile.inc). The
+# 128x64 view's supply bars reach to 0.048 um from its pin edge, so with the
+# macro turned R90 the router found no access to 49 of its pins; the copy
+# starts them at 0.096 um, as in the 64x64 view. The 64x64 view's pins move
+# to M5, on which the lane's wires arrive, deep enough for its minimum area.
+export SRAM_LEFS = $(WORK_HOME)/objects/sram_views/fakeregfile_64x64.lef $(WORK_HOME)/objects/sram_views/fakeregfile_128x64.lef
 
 # floorplan
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/after_floorplan_route.tcl
@@ -15,27 +17,32 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 export TOP_FUNC_SDC ?= $(PROJECT_DIR)/constraints/ifec_top_func.sdc
 
 # clock trees
-# The SRAM clock pins come off the nets before the tree and go on a buffer
-# beside their lane's clock pin after it. The timing repair runs in the hook,
-# once the port budgets follow the tree.
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/before_cts.tcl
+# The trunks of clk_core, clk_lrx and clk_cfg are built by script, with the
+# SRAM branches, and the tree builder runs on the clk_cfg nets below them.
+# Setup repair runs in the hook, once the port budgets follow the trees, and
+# hold repair after global routing.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunks.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/after_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# With the stock tree (SRAM_CLOCK_BRANCHES = 0) the SRAMs came up to 120 ps
-# after the lane's registers, and 5,400 hold buffers on their inputs
-# overflowed global routing.
-# On the nets of the lane pins (SRAM_CLOCK_BRANCHES = 1) they spread the
-# lane's clk_core pin from 370 to 850 ps at SS. The first pass keeps the
-# stock tree and repairs setup only, and leaves hold into the SRAMs open.
-export SRAM_CLOCK_BRANCHES ?= 0
-export TOP_CTS_REPAIR ?= setup
-export SKIP_INCREMENTAL_REPAIR ?= 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 -max_sink_slew 80 -apply_ndr none
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export CTS_ARGS = -clk_nets clk_cfg_port_net -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 50 -max_slew 60
+export MIN_CLK_ROUTING_LAYER = M5
 
+# Hold inside a lane reads 4 to 6 ps worse in flat timing than through its
+# view, and detailed routing took up to 17 ps from paths that global routing
+# had met, so hold repair keeps 20 ps.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
+export SKIP_INCREMENTAL_REPAIR ?= 1
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/after_global_route.tcl
 
 # final
+# typical corner for the hand-off timing view
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/ifec_lane_typ.lib
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/before_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/after_final_report.tcl
 export ADDITIONAL_GDS = $(LANE_VIEWS)/../6_final.gds
 export GDS_ALLOW_EMPTY = fake.*

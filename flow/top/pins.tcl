@@ -48,14 +48,21 @@ foreach clock [bus clk_lrx] {
   lappend placed $clock
 }
 
-# North edge, on M5: the clocks and resets at the middle, where the clk_core
-# spine starts, AXI4-Lite over the register file to the west of them and scan
-# to the east, above the lanes' own scan pins.
+# North edge, on M5: clk_core over the west column, where its trunk runs down
+# to the tree of common buffers, clk_cfg over the east column, which leads down
+# to the status synchronizers at the channels' east ends, the resets at the
+# middle, AXI4-Lite over the register file to the west of them and scan to the
+# east, above the lanes' own scan pins.
+set lane_box [[$block findInst u_lane0] getBBox]
+put_pin clk_core M5 [take_track M5 [expr {([$die xMin] + [$lane_box xMin]) / 2}]] [$die yMax]
+put_pin clk_cfg M5 [take_track M5 [expr {([$lane_box xMax] + [$die xMax]) / 2}]] [$die yMax]
+lappend placed clk_core clk_cfg
+
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set m5_pitch [[[[ord::get_db] getTech] findLayer M5] getPitch]
 set index 0
-foreach port [concat [bus clk_core] [bus clk_cfg] [bus rst_core_n] [bus rst_cfg_n]] {
-  put_pin $port M5 [take_track M5 [expr {$middle + ($index - 1.5) * 4 * $m5_pitch}]] [$die yMax]
+foreach port [concat [bus rst_core_n] [bus rst_cfg_n]] {
+  put_pin $port M5 [take_track M5 [expr {$middle + ($index - 0.5) * 4 * $m5_pitch}]] [$die yMax]
   lappend placed $port
   incr index
 }

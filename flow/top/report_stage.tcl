@@ -13,11 +13,13 @@ cd $flow_dir
 set_propagated_clock [all_clocks]
 
 # parasitics
-# The final stage has the flow's extracted SPEF, one for both corners; earlier
+# The final stage has the flow's extracted SPEF, read for each corner; earlier
 # stages use placement estimates.
 set spef $::env(RESULTS_DIR)/$stage.spef
 if { [file exists $spef] } {
-  read_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 } else {
   estimate_parasitics -placement
 }

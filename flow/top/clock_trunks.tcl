@@ -1,0 +1,145 @@
+# Clock trunks by script: clk_core, clk_lrx and the host clocks, and the trunk of clk_cfg
+
+# clk_core comes in at the west end of the north edge and runs down the west
+# column to a binary tree whose leaves are one common buffer a channel, at the
+# TX SRAMs. clk_lrx of each lane comes in on the east edge at its channel and
+# runs west to a common buffer just east of rx_mem126. Each common buffer
+# drives its lane's clock pin and the drivers of its three SRAMs' clock pins,
+# so that every SRAM offset is the difference of two branches from one point.
+source [file join [file dirname [info script]] clock_buffers.tcl]
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set lane_box [[$block findInst u_lane0] getBBox]
+set lane_height [expr {[$lane_box yMax] - [$lane_box yMin]}]
+set lane_pitch [expr {[$lane_box yMin] - [[[$block findInst u_lane1] getBBox] yMin]}]
+set west_x [expr {([$die xMin] + [$lane_box xMin]) / 2 - [um 0.5]}]
+set east_x [expr {([$lane_box xMax] + [$die xMax]) / 2}]
+
+# middle of the channel above lane i
+proc channel_y { lane } {
+  set box [[[ord::get_db_block] findInst u_lane$lane] getBBox]
+  return [expr {[$box yMax] + $::channel_height / 2}]
+}
+set ::channel_height [expr {$lane_pitch - $lane_height}]
+
+# clk_core trunk
+# The pin stands over the west column, and its buffer drives the column down
+# to the tree's root. From the middle of the north edge, with a spine to the
+# die's centre, the trunk took two more buffers, since rows exist only in the
+# strip, the side columns and the channel ends, and the common buffers came
+# 297 ps after the pin at SS, over the top's share of 250 ps.
+set core_port [$block findBTerm clk_core]
+set core_net [$core_port getNet]
+foreach iterm [$core_net getITerms] {
+  $iterm disconnect
+}
+lassign [bterm_location $core_port] pin_x pin_y
+set net [clock_buffer clk_core_port $::clock_cells(port) $west_x [expr {$pin_y - [um 2.0]}] $core_net]
+
+set level_nets [column_tree clk_core $west_x [channel_y 0] [channel_y 7] $net]
+
+# common buffers, clk_core
+# Leaf pairs from north to south: lanes 0 and 1 hang on the first level 2 net.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set parent [lindex $level_nets [expr {$lane / 2}]]
+  set common [clock_buffer clk_core_lane$lane $::clock_cells(common) $west_x [channel_y $lane] $parent]
+  [[$block findInst u_lane$lane] findITerm clk_core] connect $common
+  sram_branch tx $lane $common $west_x [channel_y $lane]
+}
+
+# clk_lrx lines
+# Each lane's port buffer stands in the east column at the pin, and its common
+# buffer in the first rows east of rx_mem126.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set port [$block findBTerm "clk_lrx\[$lane\]"]
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+  }
+  lassign [bterm_location $port] pin_x pin_y
+  set net [clock_buffer clk_lrx_port$lane $::clock_cells(port) $east_x $pin_y $port_net]
+  set sram_end [[[$block findInst u_lane${lane}_rx_mem126.g_128x64.u_macro] getBBox] xMax]
+  set common_x [expr {$sram_end + [um 1.5]}]
+  set common [clock_buffer clk_lrx_lane$lane $::clock_cells(common) $common_x [channel_y $lane] $net]
+  [[$block findInst u_lane$lane] findITerm clk_lrx] connect $common
+  sram_branch rx $lane $common $common_x [channel_y $lane]
+}
+
+# host clocks
+# They go straight into their lane, through one buffer in the west column
+# beside the pin, so that the port drives a cell of the top.
+foreach name {clk_hrx clk_htx} {
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set port [$block findBTerm "$name\[$lane\]"]
+    set port_net [$port getNet]
+    set loads [lmap iterm [$port_net getITerms] { expr {$iterm} }]
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    lassign [bterm_location $port] pin_x pin_y
+    set net [clock_buffer ${name}_port$lane $::clock_cells(host) $west_x $pin_y $port_net]
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+  }
+}
+
+# clk_cfg trunk
+# clk_cfg comes in over the east column. Its port buffer drives the register
+# file in the north strip and, down the column, a binary tree like clk_core's to
+# one buffer a channel beside that channel's status synchronizers. Left to the
+# tree builder alone, the synchronizers at the far channels came 100 ps after
+# the register file.
+set cfg_port [$block findBTerm clk_cfg]
+set cfg_net [$cfg_port getNet]
+set cfg_sinks [lmap iterm [$cfg_net getITerms] { expr {$iterm} }]
+foreach iterm $cfg_sinks {
+  $iterm disconnect
+}
+lassign [bterm_location $cfg_port] pin_x pin_y
+set cfg_strip_net [clock_buffer clk_cfg_port $::clock_cells(port) $east_x [expr {$pin_y - [um 2.0]}] $cfg_net]
+set level_nets [column_tree clk_cfg $east_x [channel_y 0] [channel_y 7] $cfg_strip_net]
+
+# Each synchronizer region's sinks go to its channel's buffer, the rest to the strip.
+set channel_nets {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  set parent [lindex $level_nets [expr {$lane / 2}]]
+  lappend channel_nets [clock_buffer clk_cfg_sync$lane $::clock_cells(common) $east_x [channel_y $lane] $parent]
+}
+set ::clock_tree_roots [concat [list $cfg_strip_net] $channel_nets]
+foreach iterm $cfg_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set target $cfg_strip_net
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set box [lindex [[$block findRegion status_sync$lane] getBoundaries] 0]
+    if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+      set target [lindex $channel_nets $lane]
+    }
+  }
+  $iterm connect $target
+}
+
+global_connect
+finish_clock_buffers
+puts "Clock buffers placed by script: [llength $::clock_buffer_insts]"
+
+# clock wires
+# The platform's clock wire estimate is about M3's; the trunks, the SRAM branches
+# and the lane pin nets run mostly on M6 and M7.
+set_wire_rc -clock -layer M6
+
+# clk_cfg subtrees
+# The tree builder builds only the nets in its list. The nets behind the register
+# file's clock gates (32 flops on an ICGx1, 175 ps of slew at FF without a tree)
+# and at each channel's synchronizers get their trees here, first, so that the
+# flow's tree on the strip's net, which counts the time behind each gate and
+# buffer, balances them against the register file.
+set subtree_nets [lmap net $channel_nets { $net getName }]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend subtree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $subtree_nets {*}[string map {"-clk_nets clk_cfg_port_net" ""} $::env(CTS_ARGS)]
+puts "clk_cfg subtrees: [llength $subtree_nets]"
