@@ -205,13 +205,93 @@ module ifec_tb_axi
     read_at(-1, address, data, response);
   endtask
 
+  // channel processes
+  // Each channel runs in a process of its own, started by its request flag and done when the flag
+  // falls, and the access tasks below raise the flags and wait. A fork inside those tasks, inlined
+  // into the long initial blocks of the bench, lost its join counter in Verilator's split of the
+  // generated functions, which stopped the build of sign-off's gate-level and activity runs.
+  bit          ar_request = 1'b0;
+  logic [11:0] ar_address;
+  int          ar_delay;
+  bit          r_request = 1'b0;
+  logic [31:0] r_data;
+  logic [1:0]  r_response;
+  bit          aw_request = 1'b0;
+  logic [11:0] aw_address;
+  int          aw_delay;
+  bit          w_request = 1'b0;
+  logic [31:0] w_data;
+  logic [3:0]  w_strobes;
+  int          w_delay;
+  bit          b_request = 1'b0;
+  logic [1:0]  b_response;
+
+  initial begin
+    forever begin
+      wait (ar_request);
+      address_read(ar_address, ar_delay);
+      ar_request = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (r_request);
+      take_read_response(r_data, r_response);
+      r_request = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (aw_request);
+      address_write(aw_address, aw_delay);
+      aw_request = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (w_request);
+      data_write(w_data, w_strobes, w_delay);
+      w_request = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (b_request);
+      take_write_response(b_response);
+      b_request = 1'b0;
+    end
+  end
+
+  task automatic start_read(input logic [11:0] address, input int delay);
+    ar_address = address;
+    ar_delay = delay;
+    ar_request = 1'b1;
+    r_request = 1'b1;
+  endtask
+
+  task automatic start_write(input logic [11:0] address, input int address_delay, input logic [31:0] data,
+                             input logic [3:0] strobes, input int data_delay);
+    aw_address = address;
+    aw_delay = address_delay;
+    w_data = data;
+    w_strobes = strobes;
+    w_delay = data_delay;
+    aw_request = 1'b1;
+    w_request = 1'b1;
+    b_request = 1'b1;
+  endtask
+
   task automatic read_at(input longint at_edge, input logic [11:0] address, output logic [31:0] data,
                          output logic [1:0] response);
     wait_for_edge(at_edge);
-    fork
-      address_read(address, 0);
-      take_read_response(data, response);
-    join
+    start_read(address, 0);
+    wait (!ar_request && !r_request);
+    data = r_data;
+    response = r_response;
     if (r_edge <= ar_edge) begin
       bench_fail("AXI: read data in the cycle of its address");
     end
@@ -232,11 +312,9 @@ module ifec_tb_axi
                           input logic [3:0] strobes, input int address_delay, input int data_delay,
                           output logic [1:0] response);
     wait_for_edge(at_edge);
-    fork
-      address_write(address, address_delay);
-      data_write(data, strobes, data_delay);
-      take_write_response(response);
-    join
+    start_write(address, address_delay, data, strobes, data_delay);
+    wait (!aw_request && !w_request && !b_request);
+    response = b_response;
     if (b_edge <= aw_edge || b_edge <= w_edge) begin
       bench_fail("AXI: write response before both address and data were taken");
     end
@@ -248,13 +326,12 @@ module ifec_tb_axi
                                 input logic [3:0] strobes, output logic [31:0] read_data,
                                 output logic [1:0] read_response, output logic [1:0] write_response_code);
     wait_for_edge(at_edge);
-    fork
-      address_read(read_address, 0);
-      take_read_response(read_data, read_response);
-      address_write(write_address, 0);
-      data_write(data, strobes, 0);
-      take_write_response(write_response_code);
-    join
+    start_read(read_address, 0);
+    start_write(write_address, 0, data, strobes, 0);
+    wait (!ar_request && !r_request && !aw_request && !w_request && !b_request);
+    read_data = r_data;
+    read_response = r_response;
+    write_response_code = b_response;
   endtask
 
   // A write, then a read whose address is taken "lag" cycles after the later of the write's
@@ -266,18 +343,13 @@ module ifec_tb_axi
     wait_for_edge(at_edge);
     aw_edge = -1;
     w_edge = -1;
-    fork
-      address_write(write_address, 0);
-      data_write(data, strobes, 0);
-      take_write_response(write_response_code);
-      begin
-        wait (aw_edge >= 0 && w_edge >= 0);
-        fork
-          address_read(read_address, lag);
-          take_read_response(read_data, read_response);
-        join
-      end
-    join
+    start_write(write_address, 0, data, strobes, 0);
+    wait (aw_edge >= 0 && w_edge >= 0);
+    start_read(read_address, lag);
+    wait (!ar_request && !r_request && !aw_request && !w_request && !b_request);
+    read_data = r_data;
+    read_response = r_response;
+    write_response_code = b_response;
     if (ar_edge != ((aw_edge > w_edge) ? aw_edge : w_edge) + lag) begin
       bench_fail($sformatf("AXI: read meant for %0d cycles after the write's handshakes (%0d, %0d) taken in cycle %0d",
                            lag, aw_edge, w_edge, ar_edge));
