@@ -146,3 +146,14 @@ is named here and lands with the first full pass; it has not run yet.
        the codeword is flagged; otherwise the flagged retries run. All 284
        pairs are then corrected exactly.
      - model self-test; bench run ``test=scenarios`` (lanes 1 and 3)
+   * - S3
+     - serious
+     - The kit's 64x64 register file draws its signal pins as 24 nm squares
+       of M4 on a 96 nm pitch. Turned R90, as the floorplan places it, the
+       pins lie along M4, and the minimum-area patch of each pin runs into
+       the next: 6,929 router violations at the sixteen 64x64 macros (r2).
+     - The top places the macro from a run-time copy of its view with the
+       signal pins drawn on M5, where the lane's wires arrive. The macro has
+       no layout, so nothing drawn changes, but a real memory for this slot
+       must offer pins reachable from M5. Listed for integration.
+     - router DRC 0 and sign-off routing at the top (r3, w3)

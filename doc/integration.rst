@@ -9,9 +9,9 @@ covers what the chip around the block must provide.
 Clocks
 ------
 
-clk_core comes from the line TX PLL at the north edge, and clk_cfg from the
-chip's clock block, divided by 2 from clk_core and in phase with it at the
-pin. The host clocks of lane i (clk_hrx and clk_htx) arrive on the west edge
+clk_core comes from the line TX PLL at the west end of the north edge, and
+clk_cfg from the chip's clock block, divided by 2 from clk_core and in phase
+with it at the pin, at the east end of the north edge. The host clocks of lane i (clk_hrx and clk_htx) arrive on the west edge
 beside the lane, and its line RX clock (clk_lrx) on the east edge. The host
 clocks must be frequency-locked: clk_hrx to clk_core x 17/18, and clk_htx to
 clk_lrx x 17/18. The FIFOs absorb phase only, so a frequency offset between
@@ -48,9 +48,15 @@ block's supply enters through VDD and VSS bumps in pairs on a 50 um grid over
 the block, on the M9 straps under each pad. M8 and M9 carry power; signals
 stay on M7 and below.
 
+The sixteen 64x64 register files are placed from a copy of the kit's view with
+their signal pins on M5 in place of M4, since the kit's M4 pins cannot be
+reached without violations once the macro is turned R90. A memory that takes
+their place must offer pins that M5 can reach from the south edge.
+
 Views
 -----
 
 The hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and
-SDC) are built by the Makefile from the routed databases. The block is not yet
-routed, so none of them exists yet; see the README for the state of the work.
+SDC) of both levels are built from the routed databases by ``make views``, after
+``make signoff`` or the layout targets have built them. The block is not yet
+signed off; see the README for the state of the work.

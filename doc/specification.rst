@@ -483,19 +483,33 @@ M5 on the north edge, each SRAM's pins under the SRAM (768 pins, 13%).
 Clock trees
 -----------
 
-clk_core enters at the north edge and runs on an M7 spine to the die's centre,
-then on a balanced tree to one common buffer in each channel at the TX SRAMs,
-which drives the lane's clk_core pin and the TX SRAMs' clock pins. clk_lrx of
-lane i enters on the east at lane i and runs on a buffered M7 line to a common
-buffer at the RX SRAMs, which drives the lane's clk_lrx pin and the RX SRAMs.
-Each SRAM offset is then a designed difference between two branches from one
-point. The host clocks go straight into their lane.
+clk_core enters at the west end of the north edge, where a port buffer drives
+a balanced two-level tree down the west column to one common buffer in each
+channel, next to the TX SRAMs. That buffer drives the lane's clk_core pin and
+one driver for each TX SRAM's clock pins. clk_lrx of lane i enters on the east
+at lane i, and its port buffer in the east column drives one common buffer just
+east of the lane's RX SRAMs, which drives the lane's clk_lrx pin and one driver
+for each RX SRAM. Each SRAM offset is then a designed difference between
+branches from one point. clk_cfg enters at the east end of the north edge and
+runs on a trunk down the east column to the status synchronizers of each
+channel, and the tree builder balances the register file against it. The host
+clocks go straight into their lane.
 
-The insertion delay of clk_core is held to 250 ps at the top and 300 ps inside
-the lane, against the limit of 600 ps. The SRAM clock pins are deliberately
-early against the lane's flops, by 60 to 150 ps, so that the wide write buses
-keep hold margin at FF without hold buffers while the read path keeps setup
-margin at SS. The lane's constraints budget the SRAM pins for that range.
+We first planned the clk_core pin in the middle of the north edge with a spine
+to the die's centre. Rows for clock buffers exist only in the north strip and
+the side columns, and from the middle the common buffers came 297 ps after the
+pin, over the top's share. From the west end they come 200 to 204 ps after it
+at SS. The lane adds 165 ps to its registers, within its 300 ps share.
+
+The SRAM clock pins are deliberately early against the lane's flops, so that
+the wide write buses keep hold margin at FF without hold buffers while the read
+path keeps setup margin at SS. The lane's constraints budget the SRAM pins for
+60 to 150 ps of lead. A single driver for all six SRAMs of a channel spread
+their arrivals by 120 ps, so each SRAM has a driver of its own, and tx_mem42
+has a delay buffer in front of it. Each offset pin and its intended arrival is
+listed in constraints/ifec_top_offsets.csv, measured from the mean arrival at
+the registers of the lane that the SRAM serves. The intended leads at SS are
+76 to 107 ps on the TX SRAMs and 89 to 122 ps on the RX SRAMs.
 
 Power grid
 ----------
@@ -505,6 +519,22 @@ pins on M6. The top has M7 straps that join the lanes' M6 pins and the SRAMs'
 M4 pins, and an M8 and M9 mesh fed by VDD and VSS bumps in pairs on a 50 um
 grid. The static IR limit of 3% per rail is shared as 1% inside the lane and
 2% at the top, since their drops add.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 52235cb, the last commit that changed ``rtl/``.
+The first full pass through routing and sign-off of both levels called for one
+more change only, which guards the two gearbox assertions until the first
+reset and leaves the synthesized netlist unchanged. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in the run records with that reason.
+
+The outline is fixed with the RTL. The lane's synthesized cell area of
+5,992 um2 at the starting utilization of 54% gives a core of 289.4 x 38.3 um
+and a lane of 290.5 x 39.4 um, so the die is 300.5 x 421.4 um (126,600 um2) by
+the derivation under Floorplan. Rounded to the track and row grids, the built
+lane is 289.9 x 39.4 um and the built die 300.0 x 420.1 um (126,010 um2).
 
 Interfaces
 ----------

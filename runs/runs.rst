@@ -107,3 +107,23 @@ func unless noted; a dash means the stage did not produce the figure.
      - 6,929 (router)
      - -
      - `r2 <r2_top_first_route.rst>`_
+   * - w2
+     - lane
+     - rebuilt from the final constraints; whole sign-off, OPEN on record only
+     - +24.3
+     - 0
+     - +7.1 at FF
+     - 0
+     - 0
+     - 7,441 (67.5%)
+     - `w2 <w2_lane_whole_signoff.rst>`_
+   * - r3
+     - top
+     - routed with the planned clock structure, GDS merged
+     - +66.9 (flow)
+     - 0
+     - +11.5 at FF (flow)
+     - 0
+     - 0 (router)
+     - 1,788 of standard cells, 322 hold buffers
+     - `r3 <r3_top_routed.rst>`_
