@@ -127,3 +127,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - 0 (router)
      - 1,788 of standard cells, 322 hold buffers
      - `r3 <r3_top_routed.rst>`_
+   * - c1
+     - both
+     - own checks on the routed design: flat timing, targets, offsets, scan shift
+     - +23.2 (flat, func)
+     - 0
+     - +7.1 at FF (flat)
+     - -
+     - -
+     - -
+     - `c1 <c1_own_checks.rst>`_
