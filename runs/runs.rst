@@ -109,7 +109,7 @@ func unless noted; a dash means the stage did not produce the figure.
      - `r2 <r2_top_first_route.rst>`_
    * - w2
      - lane
-     - rebuilt from the final constraints; whole sign-off, OPEN on record only
+     - rebuilt from the final constraints; whole sign-off OPEN on record only, then SIGNOFF PASS with --record
      - +24.3
      - 0
      - +7.1 at FF

@@ -11,6 +11,13 @@ build/signoff/ifec_lane, started 15:15, about 75 minutes on 4 threads).
 Verdict: SIGNOFF OPEN. All 27 checks that judge the design pass; the record
 check was open because runs/signoff.csv had no row yet.
 
+A second whole run on the same layout (started 16:43, about 80 minutes on 4
+threads, commit abb4b48, whose bench agent no longer forks inside its access
+tasks) was made with ``--record``. It wrote the lane's 17 main figures to
+runs/signoff.csv and ended **SIGNOFF PASS ifec_lane: 27 passed; not
+applicable: frozen, macros, antenna, rebuilt, levels, faults, record**. Its
+figures equal those below.
+
 .. list-table::
    :header-rows: 1
 
