@@ -137,3 +137,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - -
      - `c1 <c1_own_checks.rst>`_
+   * - w3
+     - top
+     - whole sign-off of the routed top: FAIL on ir and sdc, electrical open
+     - +130.2
+     - 0
+     - +7.4 at FF
+     - 0
+     - 0
+     - 126,013 die, 1,792 of standard cells
+     - `w3 <w3_top_whole_signoff.rst>`_

@@ -32,6 +32,8 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "ifec_lane"
 lef = "build/lane/pnr/results/asap7/ifec_lane/base/views/ifec_lane.lef"
 gds = "build/lane/pnr/results/asap7/ifec_lane/base/6_final.gds"
+# the lane's whole sign-off run, which make signoff writes before the top's
+report = "build/signoff/ifec_lane/report.json"
 lib = { slow = "build/lane/pnr/results/asap7/ifec_lane/base/views/ifec_lane_slow.lib", typical = "build/lane/pnr/results/asap7/ifec_lane/base/views/ifec_lane_typ.lib", fast = "build/lane/pnr/results/asap7/ifec_lane/base/views/ifec_lane_fast.lib" }
 
 [[inserted]]

@@ -12,11 +12,12 @@ holds the lanes, 48 interleaver SRAMs and an AXI4-Lite register file.
 
 <img src="doc/images/ifec_top_routed.png" width="300" alt="routed top: eight lanes stacked north to south, each with its six SRAMs in the channel above it">
 
-The design is **not signed off**. Both levels are routed to GDS and have had a
-whole sign-off run in modes `func` and `shift`. The lane's run is open only on
-its first record row (runs/w2); the top's run fails on static IR drop and is
-open on the transition of the lanes' scan_out[0] pins (runs/w3). The RTL is
-frozen at commit 52235cb. Every miss stands in `signoff/pending`.
+The design is **not signed off**. The lane is: its whole sign-off run in
+modes `func` and `shift` gives SIGNOFF PASS (runs/w2). The top is routed to a
+merged GDS and has had its first whole run, which fails on static IR drop and
+on the shift-mode port constraints of clk_core, with the lanes' scan_out[0]
+transition open (runs/w3). The RTL is frozen at commit 52235cb. Every miss
+stands in `signoff/pending`.
 
 ## Targets and results
 
