@@ -23,8 +23,8 @@ stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core and clk_lrx | 1.125 GHz, setup at SS with 5% OCV, 27 ps uncertainty | lane +24.3 ps (sign-off); flat across both levels +23.2 ps in func, +103.4 ps in shift; TNS 0 | runs/w2, runs/c1 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane +7.1 ps at FF, +23.4 ps at SS (sign-off); flat +7.1 ps at FF in both modes | runs/w2, runs/c1 |
+| clk_core and clk_lrx | 1.125 GHz, setup at SS with 5% OCV, 27 ps uncertainty | lane +24.3 ps, top +130.2 ps (sign-off); flat across both levels +23.2 ps in func, +103.4 ps in shift; TNS 0 | runs/w2, runs/w3, runs/c1 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +7.1 ps, top +7.4 ps at FF (sign-off, both modes); flat +7.1 ps at FF in both modes | runs/w2, runs/w3, runs/c1 |
 | Throughput | 1,000 words per 1,000 cycles, every lane and port | 1,000 | bench `test=workload` |
 | Transmit latency beyond the branch delay | 16 clk_core cycles | 12.93 (worst over eight lanes at eight clock phases); 11.7 to 15.1 over a sweep of 272 FIFO start phases; up to 18.7 after a restart during a clock step | bench `test=workload`, runs/u2 |
 | Receive latency beyond the branch delay | 18 clk_lrx cycles | 15.11 | bench `test=workload` |
@@ -38,7 +38,7 @@ stands in `signoff/pending`.
 | Skew | 100 ps per domain, offset pins aside | 37.4 ps (clk_cfg), 12.9 ps (clk_core) | runs/c1 |
 | SRAM clock offsets | 150 ps, extracted within 15 ps of the intended | leads of 76 to 122 ps, all 96 pins within 4.4 ps | runs/c1 |
 | Hold buffers | under 10% of cell area | lane 3.1%, top 1.5% | runs/c1 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.65%; top 44.9% on VDD, **fails** | runs/w2, runs/w3 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.65%; top 44.9% on VDD at 610.5 mW, **fails** | runs/w2, runs/w3 |
 | Die | 54% starting utilization gives 300.5 x 421.4 um | 300.0 x 420.1 um (126,010 um2) | doc/specification.rst |
 
 Figures come from the runs named and the commits their records give. Latency
