@@ -17,7 +17,7 @@ SYNTH_TOP_ONLY = rtl/ifec_top.sv rtl/ifec_regs.sv rtl/ifec_status_sync.sv rtl/if
 SYNTH_LANE_RTL = rtl/ifec_pkg.sv $(filter-out rtl/ifec_pkg.sv $(SYNTH_TOP_ONLY),$(SYNTH_RTL))
 SYNTH_SCRIPTS = tools/synth_setup.tcl
 
-.PHONY: lane-synth top-synth lane-flag-sweep lane-eqcheck
+.PHONY: lane-synth top-synth lane-flag-sweep lane-equivalence-check
 
 # lane
 LANE_SYNTH = build/lane/synth
@@ -64,7 +64,7 @@ $(LANE_SYNTH)/flags%/ifec_lane.v: $(SYNTH_RTL) tools/synth_lane.tcl $(SYNTH_SCRI
 	$(GATESYN) tools/synth_lane.tcl $(LANE_SYNTH)/flags$*/rtl $(LANE_SYNTH)/flags$* \
 		> $(LANE_SYNTH)/flags$*/synth.log 2>&1 || { tail -n 30 $(LANE_SYNTH)/flags$*/synth.log; exit 1; }
 
-# Equivalence of a lane netlist with the RTL, synthesized or placed: make lane-eqcheck NETLIST=..
+# Equivalence of a lane netlist with the RTL, synthesized or placed: make lane-equivalence-check NETLIST=..
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder behind build/ with its inputs one level down. The reference names one x constant, and the
 # proof still holds with golden_x free, which claims more than dont_care.
@@ -73,7 +73,7 @@ LANE_STAGES ?= $(LANE_SYNTH)/stages
 LANE_EQCHECK = $(realpath build)/eqcheck/lane
 EQCHECK_LIBERTY = $(subst $(synth_space),$(synth_comma)$(synth_space),$(patsubst %,'%',$(SYNTH_LIBERTY)))
 
-lane-eqcheck: $(NETLIST)
+lane-equivalence-check: $(NETLIST)
 	rm -rf $(LANE_EQCHECK)
 	mkdir -p $(LANE_EQCHECK)/in
 	$(GATESYN) ref --top ifec_lane $(addprefix --lib ,$(SYNTH_LIBERTY)) --remove-port scan_out \
