@@ -137,8 +137,14 @@ from it (word 0 is that marker word). A lock drop, a flush of the TX FIFO, a
 core reset or a low ``tx_enable`` ends the valid stream; the search then starts
 again at the same offset.
 
-While the transmit side is not locked the pipeline carries all-zero messages,
-so the line carries the precoded form of zero bits and valid codewords.
+While there is no valid stream the line carries filler, as described under
+`Line filler`_.
+
+The lock compares every word that the FIFO's read side takes, including the
+extra words of a fill trim (see `Fill trim after a start`_). At every marker
+match in search and confirm, the read schedule is set so that the marker word
+holds position 0 of its 18-cycle period, and a locked marker word therefore
+always does.
 
 Interleaver
 ~~~~~~~~~~~
@@ -192,8 +198,90 @@ frame therefore hold ``AM_GROUP``, the marker's undelayed group.
 Each symbol's two bits (MSB first) are Gray mapped to a level: 00 to 0, 01 to
 1, 11 to 2, 10 to 3. The precoder then sends ``p(k) = (L(k) - p(k-1)) mod 4``
 for level ``L(k)``, over the continuous symbol stream across words, with
-``p(-1) = 0`` after a core reset. On ``ltx_data`` symbol ``i`` is the binary level
-``ltx_data[2i+1:2i]``.
+``p(-1) = 0`` after a core reset. The precoder is never restarted otherwise, so
+it runs on unchanged over every switch between filler and the valid stream. On
+``ltx_data`` symbol ``i`` is the binary level ``ltx_data[2i+1:2i]``.
+
+Line filler
+~~~~~~~~~~~
+
+Whenever there is no valid stream, that is after a core reset, while the lock
+searches or confirms, after a lock drop or a TX FIFO flush and while
+``tx_enable`` is low, the transmit gearbox takes PRBS31 filler words in place of
+valid words. The filler enters behind the interleaver. It is cut into messages,
+encoded, cut into line words and precoded exactly like valid words, but it
+carries no marker, so a far end never locks to it. We need it because zero
+words would encode to zero codewords, and the precoder would then hold one PAM4
+level and leave the far-end CDR without transitions.
+
+The generator is a 31-bit register ``G`` for x^31 + x^28 + 1. Each step forms
+the bit ``b = G[30] XOR G[27]`` and shifts it in, ``G = {G[29:0], b}``. Filler
+bit ``n`` of a segment is the bit of step ``n``, and bit ``i`` of filler word
+``k`` is filler bit ``200k + i``, so bit 0 of a word is its first PRBS bit. ``G``
+is set to all ones at the start of every filler segment, so every segment is
+the same sequence. Its first three words, as hexadecimal with bit 0 as the
+least significant bit, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Filler word
+     - Value
+   * - 0
+     - ``0x7003f03f00070070000fff00001c7000003f00000070000000``
+   * - 1
+     - ``0x3f70070f8f000fe370001c4f00003f70000070ffffff01c71c``
+   * - 2
+     - ``0x6c700fff3f001c7070003f00ffff8ffe38e371c4ec4f03f7``
+
+The generator advances 200 steps for each filler word that the gearbox takes
+and at no other time, so the sequence of filler words does not depend on the
+cadence at which the gearbox takes them.
+
+Stream switch
+~~~~~~~~~~~~~
+
+The transmit gearbox carries one stream at a time, either a filler segment or
+the valid stream, and every switch restarts it in a restart cycle ``r``. The
+bits of the old stream that are still in the gearboxes are dropped, and the
+new stream's word 0 starts at bit 0 of its message 0, whose codeword starts at
+bit 0 of the new stream's line word 0. Every stream enters the gearbox on the
+same cadence: word ``k`` in cycle ``r + 1 + k + (k div 17)``, so 17 words in a
+row and then one idle cycle. For the valid stream that is the TX FIFO's read
+schedule. The cycles are clk_core cycles and the restart cycle follows from the
+``tx_lock`` output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Restart cycle ``r``
+   * - core reset, to filler
+     - the first cycle after the reset ends
+   * - filler to the valid stream
+     - the first cycle in which ``tx_lock`` is high, so the marker word that
+       gave lock is valid word 0
+   * - valid stream to filler
+     - the cycle after the first cycle in which ``tx_lock`` is low
+
+On ``ltx_data`` the new stream's line word ``j`` is sent in cycle ``r + 6 + j``
+for as long as the stream lasts. The old stream's line words run up to cycle
+``r + 3``, and cycles ``r + 4`` and ``r + 5`` carry idle words. An idle word
+has all its 100 symbols at Gray level 1 (bits ``2i`` clear and ``2i+1`` set,
+``0xaaaa...aaaa``), and the line gearbox sends one in every cycle in which it
+holds fewer than 200 bits of the current stream, which happens only in those
+two cycles. Through the precoder an idle word alternates between two adjacent
+levels, so it keeps transitions on the line too.
+
+``ltx_data`` is zero while the core is in reset and in the first cycle ``r``
+after it, as the precoder's reset value. Cycles ``r + 1`` to ``r + 5`` then
+carry idle words precoded from ``p(-1) = 0``, and filler line word 0 follows
+in cycle ``r + 6``.
+
+For example, when a FIFO flush drops the lock and ``tx_lock`` is first low in
+cycle 1000, the filler restarts in cycle 1001. The last line words of the valid
+stream leave in cycles up to 1004, idle words in 1005 and 1006, and filler line
+word 0 in 1007.
 
 Receive decode and flags
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,10 +408,65 @@ other side's synchronized flag are both high; otherwise its pointer is held at
 the zero state, and the write side accepts no word and the read side reads
 none. A FIFO therefore accepts no word until both sides are out of reset and
 each has seen the other's reset end, and a reset or an error on either side
-flushes both. After a flush the read side waits for ``START_FILL`` again.
+flushes both. After a flush the read side waits for ``START_FILL`` again, and
+the fill is then trimmed as described below.
 
 While the TX FIFO is not running the transmit lock is dropped. While the RX
 FIFO is not running, ``htx_valid`` is low.
+
+Fill trim after a start
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A FIFO that starts while its clocks are off frequency, during a clock step for
+example, holds more words when the step ends than a start with locked clocks
+would leave, and with locked clocks it would keep them for good. Each FIFO
+therefore trims its fill in a fixed window after every start, whatever the
+lock state. A flush has already broken the stream, so a word dropped in the
+window costs nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - TX FIFO
+     - RX FIFO
+   * - Side that trims
+     - read side (clk_core)
+     - write side (clk_lrx)
+   * - Window opens
+     - when the read side starts (the start fill is reached)
+     - when the write side first sees the read pointer leave its zero state
+   * - Window length
+     - the first ``TX_TRIM_SLOTS = 48`` idle cycles of the read schedule
+     - the first ``RX_TRIM_SLOTS = 48`` cycles without an arriving word
+   * - Fill measure
+     - synchronized write count less read count, as for the start fill
+     - write count less synchronized read count
+   * - Threshold
+     - ``TX_TRIM_FILL = 4`` words
+     - ``RX_TRIM_FILL = 6`` words
+   * - Action
+     - in the idle cycle, the reader takes one extra word
+     - the next arriving word is not written
+
+On TX the fill is registered in every cycle, and the reader takes the extra
+word in an idle cycle of the window when the fill of the cycle before was
+above ``TX_TRIM_FILL``. No word is lost: the transmit lock compares the extra
+word like any other and counts its marker period in words, so only the time at
+which the words arrive changes. The window closes after at most 864 cycles,
+before the 1,089 words that a lock needs after a start, so the valid stream
+never meets an extra word.
+
+On RX the reader already reads on every clk_htx cycle, at exactly the rate of
+the writes, and a Gray pointer may never step two states in one cycle, so only
+the write side can trim. In each cycle of the window without an arriving word,
+the write side registers whether its fill is above ``RX_TRIM_FILL``, and if so
+it drops the next word that arrives: the word is not written and the pointer
+does not move. The host therefore sees, after each flush, up to 48 single
+words missing from the stream it would otherwise receive, all within about 900
+clk_lrx cycles of the start. A window opens only once the read pointer has
+moved, so a start itself is never trimmed, and a reset of clk_htx alone, which
+leaves the receive lock running, is trimmed like any other flush.
 
 Resets
 ------
@@ -346,7 +489,8 @@ these effects:
      - TX FIFO write side; the TX FIFO flushes, so the transmit lock drops
    * - ``rst_core_n``
      - transmit datapath, lock and interleaver fill counts; TX FIFO flushes;
-       ``ltx_data`` is zero during reset
+       ``ltx_data`` is zero during reset and then carries idle words and
+       filler (see `Stream switch`_)
    * - ``rst_lrx_n``
      - receive datapath, lock, Gray counts; RX FIFO flushes; the top holds the
        lane's counters and takes a new baseline afterwards
@@ -374,7 +518,7 @@ Lane enables
 ``tx_enable`` and ``rx_enable`` are quasi-static levels from the register file,
 synchronized in the lane. They reset to 1, so a clk_cfg reset alone never
 stops traffic on an enabled lane. While ``tx_enable`` is low the transmit lock
-is held in search at offset 0 and the line carries precoded zero data; while
+is held in search at offset 0 and the line carries filler; while
 ``rx_enable`` is low the receive lock is held the same way, no word reaches the
 RX FIFO and no codeword is counted.
 
@@ -401,11 +545,10 @@ stream bit ``200n + b``, message ``q = (200n + b) div 136`` at offset
 The transmit latency depends on the phase at which the TX FIFO starts. A
 sweep of every clk_hrx phase against clk_core and every marker position in the
 read schedule, with 0 to 700 ps on each pointer bit, gave 11.7 to 15.1 cycles
-from the start with the clocks frequency-locked. A FIFO that restarts after an
-error while its clocks are still off frequency (during a clock step, say) keeps
-the fill that the step left, and its latency can then stay above the limit
-(up to 18.7 cycles in the same sweep) until the next flush. The limits hold for
-FIFO starts with frequency-locked clocks.
+from the start with the clocks frequency-locked. Without a trim, a FIFO that
+restarted during a clock step kept the fill that the step left, up to 18.7
+cycles on transmit. The fill trim after every start removes those words, so the
+limits hold after every start, with the clocks locked or stepping.
 
 Throughput is the fewest words carried per 1,000 cycles of a port's own clock,
 over every lane and data port, after lock. With the clocks frequency-locked it
