@@ -198,6 +198,80 @@ def precode(bit_words, state=0):
     return level_words, state
 
 
+# line filler
+FILLER_SEED = (1 << 31) - 1
+IDLE_LINE_WORD = int("10" * SYMBOLS, 2)
+
+
+class Filler:
+    """PRBS31 filler, x^31 + x^28 + 1, from all ones; bit 0 of a word is its first bit."""
+
+    def __init__(self):
+        self.state = FILLER_SEED
+
+    def word(self):
+        state = self.state
+        value = 0
+        for position in range(WORD_BITS):
+            feedback = (state >> 30 ^ state >> 27) & 1
+            state = (state << 1 | feedback) & FILLER_SEED
+            value |= feedback << position
+        self.state = state
+        return value
+
+
+def filler_words(count):
+    generator = Filler()
+    return [generator.word() for _ in range(count)]
+
+
+def encode_stream(words):
+    """Words entering the transmit gearbox after a restart, to line bit words."""
+    messages = regroup(words, WORD_BITS, MESSAGE_BITS)
+    return regroup([encode_message(message) for message in messages], CODEWORD_BITS, WORD_BITS)
+
+
+def filler_line_words(count):
+    needed = (count * WORD_BITS * MESSAGE_BITS) // (CODEWORD_BITS * WORD_BITS) + 3
+    return encode_stream(filler_words(needed))[:count]
+
+
+# stream switch: a stream restarted in cycle r sends its line word j in cycle r + 6 + j, the old
+# stream's line words run up to r + 3 and r + 4 and r + 5 carry idle words
+SWITCH_FIRST_WORD = 6
+SWITCH_OLD_LAST = 3
+
+
+def line_cycles(core_reset_end, switches, cycles):
+    """Line bit words per clk_core cycle from the restart after a core reset.
+
+    switches lists (restart cycle, line bit words) in order, the first at core_reset_end.
+    Returns the bit words of cycles core_reset_end + 1 on, and None for the cycle of the restart
+    itself, whose levels are the precoder's reset value."""
+    words = [None]
+    for cycle in range(core_reset_end + 1, core_reset_end + cycles):
+        word = IDLE_LINE_WORD
+        for index, (restart, stream) in enumerate(switches):
+            following = switches[index + 1][0] if index + 1 < len(switches) else None
+            last = following + SWITCH_OLD_LAST if following is not None else None
+            if cycle >= restart + SWITCH_FIRST_WORD and (last is None or cycle <= last):
+                word = stream[cycle - restart - SWITCH_FIRST_WORD]
+        words.append(word)
+    return words
+
+
+def ltx_levels(core_reset_end, switches, cycles):
+    """ltx_data levels of the same cycles, precoded on from zero after the core reset."""
+    words = line_cycles(core_reset_end, switches, cycles)
+    levels, _ = precode(words[1:])
+    return [0] + levels
+
+
+def ltx_after_core_reset(cycles):
+    """ltx_data from the first cycle after a core reset while the filler runs."""
+    return ltx_levels(0, [(0, filler_line_words(cycles))], cycles)
+
+
 def predecode(level_words, flag_words=None, state=0, flag_state=0):
     """(1+D) decode and Gray demap over the received symbol stream, with the flag rule."""
     if flag_words is None:

@@ -52,17 +52,33 @@ def host_stream(rng, count, first_marker, offset):
     return delay_symbols(aligned, offset, rng.getrandbits(model.WORD_BITS))
 
 
+def far_end_prefix(first_marker):
+    """What a far-end transmitter sends from its core reset until its valid line word 0.
+
+    The cycle after the reset carries zero levels, then five idle words and filler, and the
+    switch to the valid stream two more idle words."""
+    filler = first_marker - 8
+    assert filler >= 0, "the first marker comes at line word 8 at the earliest"
+    restart = 1 + 5 + filler - model.SWITCH_OLD_LAST - 1
+    words = model.line_cycles(0, [(0, model.filler_line_words(filler)), (restart, [])], first_marker)
+    return [0] + words[1:]
+
+
 def line_bit_stream(rng, count, first_marker, offset):
-    """Decoded-domain line bits from reset: zero words, then a valid TX line stream."""
+    """Decoded-domain line bits from reset: a far end's idle and filler words, then its valid line stream."""
     needed = count - first_marker + 1
     host_count = 2 * model.TX_MARKER_PERIOD + needed * 17 // 18 + 40
     host_words = host_stream(rng, host_count, 0, 0)
     transmitted = model.transmit(host_words)
     line_words = transmitted.line_words[0]
     assert len(line_words) >= needed
-    bits = [0] * first_marker + line_words
+    bits = far_end_prefix(first_marker) + line_words
     return delay_symbols(bits, offset)[:count]
 
+
+# the far end switches from filler to its valid stream in time for this line word
+RX_FIRST_MARKER = 40
+FILLER_CASE_WORDS = 1200
 
 # directed decoder codewords
 FLAG_CANDIDATES = model.DEFAULT_FLAG_CANDIDATES
@@ -348,11 +364,26 @@ def build_case(directory, seed, flag_candidates, tx_first_marker, tx_offset, hos
     return rx_segment, notes
 
 
+def build_filler(directory, words):
+    """Filler after a core reset: line bits from filler line word 0, and ltx_data from the restart cycle."""
+    line = model.filler_line_words(words)
+    levels = model.ltx_after_core_reset(words + model.SWITCH_FIRST_WORD)
+    directory.mkdir(parents=True, exist_ok=True)
+    write_hex(directory / "filler_words.hex", model.filler_words(words), 50)
+    write_hex(directory / "line_out.hex", line, 50)
+    write_hex(directory / "ltx_after_reset.hex", levels, 50)
+    with open(directory / "meta.txt", "w") as stream:
+        stream.write(f"filler_words {words}\n")
+        stream.write(f"line_out_words {len(line)}\n")
+        stream.write(f"ltx_after_reset_words {len(levels)}\n")
+        stream.write(f"first_filler_cycle {model.SWITCH_FIRST_WORD}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=REPOSITORY / "tests" / "cases", type=Path)
     parser.add_argument("--package", default=REPOSITORY / "rtl" / "ifec_pkg.sv", type=Path)
-    parser.add_argument("cases", nargs="*", default=["clean", "workload", "offset", "decoder"])
+    parser.add_argument("cases", nargs="*", default=["clean", "workload", "offset", "decoder", "filler"])
     arguments = parser.parse_args()
     flag_candidates = read_flag_candidates(arguments.package)
     global FLAG_CANDIDATES
@@ -360,17 +391,21 @@ def main():
 
     for case in arguments.cases:
         directory = arguments.out / case
+        if case == "filler":
+            build_filler(directory, FILLER_CASE_WORDS)
+            print(f"filler: {FILLER_CASE_WORDS} line words after a core reset")
+            continue
         if case == "clean":
-            segment, notes = build_case(directory, 101, flag_candidates, 5, 0, 3600, 5, 0, 3600)
+            segment, notes = build_case(directory, 101, flag_candidates, 5, 0, 3600, RX_FIRST_MARKER, 0, 3600)
         elif case == "workload":
             channel = model.PamChannel(seed=202, event_rate=8e-4)
-            segment, notes = build_case(directory, 201, flag_candidates, 5, 0, 4000, 5, 0, 4000, channel)
+            segment, notes = build_case(directory, 201, flag_candidates, 5, 0, 4000, RX_FIRST_MARKER, 0, 4000, channel)
             print(f"workload: {channel.symbols} symbols, {channel.errors} symbol errors "
                   f"({channel.errors / channel.symbols:.2e}), {channel.bursts} bursts, "
                   f"{channel.skips} skip-level")
         elif case == "decoder":
             entries = directed_entries()
-            segment, notes = build_case(directory, 401, flag_candidates, 5, 0, 3000, 5, 0, 3400,
+            segment, notes = build_case(directory, 401, flag_candidates, 5, 0, 3000, RX_FIRST_MARKER, 0, 3400,
                                         directed=apply_directed(entries))
             check_directed(entries, segment)
             write_directed(directory / "directed.txt", entries)
@@ -381,7 +416,7 @@ def main():
                 print(f"decoder: codewords {codewords[0]} to {codewords[-1]}: {section} ({len(codewords)})")
         elif case == "offset":
             channel = model.PamChannel(seed=302, event_rate=1.2e-4)
-            segment, notes = build_case(directory, 301, flag_candidates, 5, 2, 4000, 5, 3, 4000, channel)
+            segment, notes = build_case(directory, 301, flag_candidates, 5, 2, 4000, RX_FIRST_MARKER, 3, 4000, channel)
         else:
             sys.exit(f"make_cases: unknown case {case}")
         print(f"{case}: {len(segment.results)} codewords, {segment.corrected} corrected, "

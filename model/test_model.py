@@ -385,6 +385,123 @@ def fifo_gray_code():
         assert step and step & (step - 1) == 0, index
 
 
+# line filler and stream switch
+SPEC_FILLER_WORDS = (
+    0x7003f03f00070070000fff00001c7000003f00000070000000,
+    0x3f70070f8f000fe370001c4f00003f70000070ffffff01c71c,
+    0x6c700fff3f001c7070003f00ffff8ffe38e371c4ec4f03f7,
+)
+
+
+def reference_filler_bits(count):
+    """s(n) = s(n-31) XOR s(n-28), with the 31 bits before the first all ones."""
+    history = [1] * 31
+    for _ in range(count):
+        history.append(history[-31] ^ history[-28])
+    return history[31:]
+
+
+@test
+def filler_words_of_the_specification():
+    words = model.filler_words(40)
+    assert tuple(words[:3]) == SPEC_FILLER_WORDS, [hex(word) for word in words[:3]]
+    stream = reference_filler_bits(200 * 40)
+    for index, word in enumerate(words):
+        expected = sum(bit << position for position, bit in enumerate(stream[200 * index:200 * index + 200]))
+        assert word == expected, index
+
+
+@test
+def filler_segments_repeat():
+    generator = model.Filler()
+    first = [generator.word() for _ in range(5)]
+    assert model.filler_words(5) == first
+    assert generator.state != model.FILLER_SEED
+
+
+@test
+def filler_line_is_encoded_stream():
+    line = model.filler_line_words(60)
+    codewords = model.regroup(line, 200, 144)
+    assert all(polynomial_mod(polynomial_of(codeword)) == 0 for codeword in codewords)
+    messages = [codeword & ((1 << 136) - 1) for codeword in codewords]
+    assert model.regroup(messages, 136, 200) == model.filler_words(len(messages) * 136 // 200)
+
+
+@test
+def filler_carries_no_marker():
+    # no symbol offset of the first 3,000 filler line words comes within three bits of the marker
+    # group, and the receive lock searching an after-reset line never locks
+    line = model.filler_line_words(3000)
+    mask = (1 << 50) - 1
+    closest = 50
+    for index in range(len(line) - 1):
+        pair = line[index] | line[index + 1] << 200
+        for offset in range(100):
+            closest = min(closest, bin((pair >> 2 * offset ^ model.AM_GROUP) & mask).count("1"))
+    assert closest > model.RX_MARKER_TOLERANCE, closest
+    assert model.receive(model.ltx_after_core_reset(2400)[1:]) == []
+    print(f"  closest 50-bit window of the filler to the marker group: {closest} bits")
+
+
+@test
+def line_after_core_reset():
+    levels = model.ltx_after_core_reset(40)
+    assert levels[0] == 0
+    # idle words alternate between levels 1 and 0 from the precoder's reset state
+    for cycle in range(1, 6):
+        assert levels[cycle] == int("0001" * 50, 2), hex(levels[cycle])
+    decoded, _ = model.predecode(levels[1:])
+    assert decoded[:5] == [model.IDLE_LINE_WORD] * 5
+    assert decoded[5:] == model.filler_line_words(34)
+
+
+@test
+def idle_word_keeps_transitions():
+    for state in range(4):
+        levels, _ = model.precode([model.IDLE_LINE_WORD], state)
+        symbols = [levels[0] >> 2 * symbol & 3 for symbol in range(100)]
+        assert all(symbols[k] != symbols[k + 1] for k in range(99))
+        assert all(abs(symbols[k] - symbols[k + 1]) == 1 for k in range(99)), state
+
+
+@test
+def filler_holds_no_level_for_long():
+    levels = model.ltx_after_core_reset(3000)[1:]
+    longest = 0
+    run = 0
+    previous = None
+    for word in levels:
+        for symbol in range(100):
+            level = word >> 2 * symbol & 3
+            run = run + 1 if level == previous else 1
+            previous = level
+            longest = max(longest, run)
+    assert longest <= 16, longest
+    print(f"  longest run of one level after a core reset: {longest} symbols")
+
+
+@test
+def stream_switch_cycles():
+    # tx_lock first low in cycle 1000: filler restarts in 1001, the valid stream's words leave up to
+    # 1004, idle words in 1005 and 1006, filler line word 0 in 1007
+    valid = [0x1000 + index for index in range(2000)]
+    filler = model.filler_line_words(40)
+    words = model.line_cycles(0, [(0, filler), (30, valid), (1001, filler)], 1010)
+    assert words[0] is None
+    assert words[1:6] == [model.IDLE_LINE_WORD] * 5
+    assert words[6:34] == filler[:28]
+    assert words[34:36] == [model.IDLE_LINE_WORD] * 2
+    assert words[36] == valid[0] and words[1004] == valid[1004 - 36]
+    assert words[1005:1007] == [model.IDLE_LINE_WORD] * 2
+    assert words[1007:1010] == filler[:3]
+
+    # the precoder runs on through every switch
+    levels = model.ltx_levels(0, [(0, filler), (30, valid), (1001, filler)], 1010)
+    continuous, _ = model.precode(words[1:])
+    assert levels[1:] == continuous
+
+
 def main():
     passed = 0
     failed = 0
