@@ -68,7 +68,7 @@ SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5"}}
 # top edges, with the lane each side pin belongs to
 TOP_WEST = re.compile(r"^(?:(?:hrx|htx)(\d)_|(?:clk_hrx|clk_htx|rst_hrx_n|rst_htx_n)\[(\d)\]$)")
 TOP_EAST = re.compile(r"^(?:(?:ltx|lrx)(\d)_|(?:clk_lrx|rst_lrx_n)\[(\d)\]$)")
-TOP_NORTH = re.compile(r"^(clk_core|clk_cfg|rst_core_n|rst_cfg_n|s_axi_\w+|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
+TOP_NORTH = re.compile(r"^(clk_core|clk_cfg|rst_core_n|rst_cfg_n|s_axi_\w+(\[\d+\])?|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 
 
 class Lef:
@@ -183,6 +183,10 @@ def pin_edge(layout, name):
     """The die edge that a pin's shape touches, or where it lies otherwise."""
     edges = layout.pin_edges.get(name, [])
     return edges[0] if len(edges) == 1 else "corner" if edges else "inside"
+
+
+def edge_text(side):
+    return {"corner": "in a corner", "inside": "off every edge"}.get(side, f"on the {side} edge")
 
 
 def edge_counts(sides):
@@ -416,7 +420,7 @@ def check_lane(layout, lef, check, netlist):
         if expected is None:
             wrong.append(f"{name} has no edge in the floorplan")
         elif side != expected or layer not in SIDE_LAYERS[expected]:
-            wrong.append(f"{name} on the {side} edge on {layer}, expected {expected} "
+            wrong.append(f"{name} {edge_text(side)} on {layer}, expected {expected} "
                          f"on {' or '.join(sorted(SIDE_LAYERS[expected]))}")
         elif expected == "north" and x < die_x0 + 2 * width / 3:
             wrong.append(f"{name} at x {x:.2f} is west of the north edge's east third")
@@ -544,7 +548,7 @@ def check_top(layout, lef, check):
                 edge = x if side == "west" else x + sram_width
             columns[side].append(edge - die_x0 if side == "west" else die_x1 - edge)
         check.expect(not problems, f"lane {lane}: six SRAMs in their groups"
-                     + (f"; {len(problems)} faults: {first(problems)}" if problems else ""))
+                     + (f"; {len(problems)} wrong: {first(problems)}" if problems else ""))
     for side, spans in columns.items():
         check.expect(spans and min(spans) >= COLUMN_UM - 1e-6, f"{side} column "
                      + (f"{min(spans):.3f} to {max(spans):.3f} um" if spans else "missing")
@@ -613,7 +617,7 @@ def check_top(layout, lef, check):
             wrong.append(f"{name} has no edge in the floorplan")
             continue
         if side != expected or layer not in SIDE_LAYERS[expected]:
-            wrong.append(f"{name} on the {side} edge on {layer}, expected {expected} "
+            wrong.append(f"{name} {edge_text(side)} on {layer}, expected {expected} "
                          f"on {' or '.join(sorted(SIDE_LAYERS[expected]))}")
         elif west or east:
             lane = int(next(number for number in (west or east).groups() if number is not None))
