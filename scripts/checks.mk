@@ -86,7 +86,7 @@ targets-check: $(FLAT_DIR)/func_SS/arrivals.csv $(FLAT_DIR)/func_FF/arrivals.csv
 SELF_TEST_DIR ?= $(FLAT_DIR)/self_test
 numeric_offset = !/^\#/ && $$3 ~ /^ *-?[0-9.]+ *$$/
 
-checks-self-test: $(FLAT_DIR)/func_SS/figures.csv $(FLAT_DIR)/func_SS/arrivals.csv $(FLAT_DIR)/func_FF/arrivals.csv
+checks-self-test: checks-floorplan-self-test $(FLAT_DIR)/func_SS/figures.csv $(FLAT_DIR)/func_SS/arrivals.csv $(FLAT_DIR)/func_FF/arrivals.csv
 	rm -rf $(SELF_TEST_DIR)
 	mkdir -p $(SELF_TEST_DIR)
 
@@ -117,3 +117,84 @@ checks-self-test: $(FLAT_DIR)/func_SS/figures.csv $(FLAT_DIR)/func_SS/arrivals.c
 	  --slow $(FLAT_DIR)/func_SS/arrivals.csv --fast $(FLAT_DIR)/func_FF/arrivals.csv > $(SELF_TEST_DIR)/targets.log
 	grep -q "^FAIL  channel_width u_lane3 to u_lane2" $(SELF_TEST_DIR)/targets.log
 	@echo "self-test: the targets fail on a channel 1 um too wide"
+
+# The floorplan check must fail on an SRAM turned R90 and on an SRAM view that is not the kit's
+# own, whether the settings name a copy or the kit's file was edited, and on an input it cannot
+# read. The top comes from tests/cases/floorplan, which also passes as written.
+FLOORPLAN_SELF_TEST_DIR ?= build/floorplan/self_test
+FLOORPLAN_CASES = tests/cases/floorplan
+floorplan_top_check = $(CHECK_PYTHON) scripts/check_floorplan.py --lane-lef $(FLOORPLAN_CASES)/ifec_lane.lef \
+  --config $(FLOORPLAN_CASES)/config.mk
+
+.PHONY: checks-floorplan-self-test checks-floorplan-lane-self-test
+
+checks-floorplan-self-test:
+	rm -rf $(FLOORPLAN_SELF_TEST_DIR)
+	mkdir -p $(FLOORPLAN_SELF_TEST_DIR)
+	$(CHECK_PYTHON) $(FLOORPLAN_CASES)/make_top_def.py --lane-lef $(FLOORPLAN_CASES)/ifec_lane.lef \
+	  --platform $(CHECK_PLATFORM) --output $(FLOORPLAN_SELF_TEST_DIR)/top.def
+	$(floorplan_top_check) --platform $(CHECK_PLATFORM) --def $(FLOORPLAN_SELF_TEST_DIR)/top.def \
+	  > $(FLOORPLAN_SELF_TEST_DIR)/top.log
+	@echo "self-test: the floorplan check passes on the top as written"
+
+	awk '$$2 ~ /^u_lane3_tx_mem84\./ { $$(NF - 1) = "W" } { print }' $(FLOORPLAN_SELF_TEST_DIR)/top.def \
+	  > $(FLOORPLAN_SELF_TEST_DIR)/top_r90.def
+	! $(floorplan_top_check) --platform $(CHECK_PLATFORM) --def $(FLOORPLAN_SELF_TEST_DIR)/top_r90.def \
+	  > $(FLOORPLAN_SELF_TEST_DIR)/top_r90.log
+	grep -q "^FAIL  48 SRAMs upright.* u_lane3_tx_mem84.g_128x64.u_macro is W, turned 90 degrees" \
+	  $(FLOORPLAN_SELF_TEST_DIR)/top_r90.log
+	@echo "self-test: the floorplan check fails on an SRAM turned R90"
+
+	! $(floorplan_top_check) --platform $(CHECK_PLATFORM) --def $(FLOORPLAN_SELF_TEST_DIR)/top.def \
+	  --route-config $(FLOORPLAN_CASES)/config_route_copy.mk > $(FLOORPLAN_SELF_TEST_DIR)/view_copy.log
+	grep -qF "FAIL  config_route_copy.mk: every SRAM view named is the kit's, not so: config_route_copy.mk SRAM_LEFS names \$$(WORK_HOME)/objects/sram_views/fakeregfile_64x64.lef" \
+	  $(FLOORPLAN_SELF_TEST_DIR)/view_copy.log
+	@echo "self-test: the floorplan check fails on settings that name a copy of an SRAM view"
+
+	mkdir -p $(FLOORPLAN_SELF_TEST_DIR)/platform/lef
+	ln -s $(abspath $(CHECK_PLATFORM))/lef/*.lef $(FLOORPLAN_SELF_TEST_DIR)/platform/lef/
+	rm $(FLOORPLAN_SELF_TEST_DIR)/platform/lef/fakeregfile_64x64.lef
+	sed '0,/LAYER M4 ;/s//LAYER M5 ;/' $(CHECK_PLATFORM)/lef/fakeregfile_64x64.lef \
+	  > $(FLOORPLAN_SELF_TEST_DIR)/platform/lef/fakeregfile_64x64.lef
+	! $(floorplan_top_check) --platform $(FLOORPLAN_SELF_TEST_DIR)/platform --def $(FLOORPLAN_SELF_TEST_DIR)/top.def \
+	  > $(FLOORPLAN_SELF_TEST_DIR)/view_edited.log
+	grep -q "^FAIL  .*/lef/fakeregfile_64x64.lef is the kit's view as released (sha256 [0-9a-f]*, released 3ef3132c428f): edited in place" \
+	  $(FLOORPLAN_SELF_TEST_DIR)/view_edited.log
+	@echo "self-test: the floorplan check fails on an edited SRAM view"
+
+	$(floorplan_top_check) --platform $(CHECK_PLATFORM) --def $(FLOORPLAN_SELF_TEST_DIR)/missing.def \
+	  > $(FLOORPLAN_SELF_TEST_DIR)/missing.log; test $$? -eq 2
+	grep -q "^FAIL  check could not run: FileNotFoundError: .*missing.def" $(FLOORPLAN_SELF_TEST_DIR)/missing.log
+	@echo "self-test: the floorplan check fails on a DEF it cannot read"
+
+# The lane's cases are bad copies of its placed DEF: the nearest SRAM's first read data port one M4
+# track off its pin, a host port on M4 behind the SRAM group, and a lane 5 um taller than the outline.
+FLOORPLAN_LANE_DEF ?= build/lane/pnr/results/asap7/ifec_lane/base/3_3_place_gp.def
+FLOORPLAN_LANE_NETLIST ?= $(dir $(FLOORPLAN_LANE_DEF))1_2_yosys.v
+floorplan_lane_check = $(CHECK_PYTHON) scripts/check_floorplan.py --platform $(CHECK_PLATFORM) \
+  --config flow/lane/config.mk --netlist $(FLOORPLAN_LANE_NETLIST)
+# moves one pin of the lane's DEF: name, field of the FIXED line, change in database units
+floorplan_move_pin = awk -v pin='$(1)' '$$1 == "-" && $$2 == pin { moving = 1 } moving && $$2 == "FIXED" { $$$(2) += $(3); moving = 0 } { print }'
+
+checks-floorplan-lane-self-test: $(FLOORPLAN_LANE_DEF) $(FLOORPLAN_LANE_NETLIST)
+	rm -rf $(FLOORPLAN_SELF_TEST_DIR)/lane
+	mkdir -p $(FLOORPLAN_SELF_TEST_DIR)/lane
+	$(floorplan_lane_check) --def $(FLOORPLAN_LANE_DEF) > $(FLOORPLAN_SELF_TEST_DIR)/lane/lane.log
+	@echo "self-test: the floorplan check passes on the placed lane"
+
+	$(call floorplan_move_pin,tx_mem42_rdata[0],5,48) $(FLOORPLAN_LANE_DEF) > $(FLOORPLAN_SELF_TEST_DIR)/lane/port_off.def
+	! $(floorplan_lane_check) --def $(FLOORPLAN_SELF_TEST_DIR)/lane/port_off.def > $(FLOORPLAN_SELF_TEST_DIR)/lane/port_off.log
+	grep -qF "FAIL  west SRAM ports: 346, those of tx_mem42 on M4 level with its pins, the rest on M6; 1 wrong: tx_mem42_rdata[0] on M4 at y 0.156, not on M4 level with rdata_out[0] at 0.108" \
+	  $(FLOORPLAN_SELF_TEST_DIR)/lane/port_off.log
+	@echo "self-test: the floorplan check fails on an SRAM port one track off its pin"
+
+	$(call floorplan_move_pin,hrx_data[0],5,-30000) $(FLOORPLAN_LANE_DEF) > $(FLOORPLAN_SELF_TEST_DIR)/lane/behind.def
+	! $(floorplan_lane_check) --def $(FLOORPLAN_SELF_TEST_DIR)/lane/behind.def > $(FLOORPLAN_SELF_TEST_DIR)/lane/behind.log
+	grep -q "^FAIL  side pins on M4 north of their SRAM group.* 1 behind the group: hrx_data\[0\] at y " \
+	  $(FLOORPLAN_SELF_TEST_DIR)/lane/behind.log
+	@echo "self-test: the floorplan check fails on a host port on M4 behind the SRAM group"
+
+	awk '$$1 == "DIEAREA" { $$8 += 5000 } { print }' $(FLOORPLAN_LANE_DEF) > $(FLOORPLAN_SELF_TEST_DIR)/lane/tall.def
+	! $(floorplan_lane_check) --def $(FLOORPLAN_SELF_TEST_DIR)/lane/tall.def > $(FLOORPLAN_SELF_TEST_DIR)/lane/tall.log
+	grep -q "^FAIL  lane [0-9.]* x [0-9.]* um gives a die .* (aspect 1.5[0-9]*, target 1.4)" $(FLOORPLAN_SELF_TEST_DIR)/lane/tall.log
+	@echo "self-test: the floorplan check fails on a lane 5 um taller than its outline"

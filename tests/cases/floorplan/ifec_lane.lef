@@ -1,0 +1,27 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO ifec_lane
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 231.444 BY 49.140 ;
+  PIN hrx_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 49.104 0.084 49.128 ;
+    END
+  END hrx_data[0]
+  PIN ltx_data[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 231.360 49.104 231.444 49.128 ;
+    END
+  END ltx_data[0]
+END ifec_lane
+
+END LIBRARY
