@@ -79,6 +79,7 @@ class Lef:
         self.block = set()
         self.direction = collections.defaultdict(dict)
         self.pin_centre = collections.defaultdict(dict)
+        self.pin_layer = collections.defaultdict(dict)
         for path in paths:
             self.read(path)
 
@@ -94,9 +95,10 @@ class Lef:
                 pin_name, pin_body = pin.groups()
                 direction = re.search(r"DIRECTION (\w+)", pin_body)
                 self.direction[name][pin_name] = direction.group(1) if direction else "INOUT"
-                rect = re.search(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", pin_body)
+                rect = re.search(r"LAYER (\S+) ;\s+RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", pin_body)
                 if rect:
-                    self.pin_centre[name][pin_name] = (float(rect.group(2)) + float(rect.group(4))) / 2
+                    self.pin_layer[name][pin_name] = rect.group(1)
+                    self.pin_centre[name][pin_name] = (float(rect.group(3)) + float(rect.group(5))) / 2
 
 
 class Def:
@@ -623,6 +625,26 @@ def check_top(layout, lef, check):
                 wrong.append(f"{name} at y {y:.3f} is outside lane {lane}'s band")
     check.expect(not wrong, f"{len(layout.pins)} pins on their edges and layers, in lane order ({edge_counts(sides)})"
                  + (f"; {len(wrong)} wrong: {first(wrong)}" if wrong else ""))
+    # Each side port faces the lane pin that it meets, through its port buffer, on the same layer
+    # and track, so the wire across the column runs straight.
+    traced = 0
+    offset = []
+    for name, (layer, x, y) in sorted(layout.pins.items()):
+        if y is None or not (TOP_WEST.match(name) or TOP_EAST.match(name)):
+            continue
+        found = lane_pin(layout, name)
+        if found is None:
+            continue
+        traced += 1
+        lane, lane_pin_name = found
+        centre = lef.pin_centre["ifec_lane"].get(lane_pin_name)
+        lane_layer = lef.pin_layer["ifec_lane"].get(lane_pin_name)
+        if centre is None or round(y * layout.dbu) != round((ys[lane] + centre) * layout.dbu) or layer != lane_layer:
+            offset.append(f"{name} on {layer} at y {y:.3f}, its lane pin {lane_pin_name} on {lane_layer} at "
+                          + (f"{ys[lane] + centre:.3f}" if centre is not None else "no place"))
+    check.expect(traced and not offset, f"{traced} side pins level with the lane pins they meet, on their layers"
+                 + (f"; {len(offset)} not: {first(offset)}" if offset else ""))
+
     for clock, low, high in (("clk_core", die_x0, west_column), ("clk_cfg", east_column, die_x1)):
         x = layout.pins.get(clock, (None, None, None))[1]
         check.expect(x is not None and low <= x <= high,
@@ -636,6 +658,24 @@ def check_top(layout, lef, check):
     share = len(sides["north"]) / max(north_tracks, 1)
     check.expect(share < TRACK_SHARE_LIMIT, f"north edge: {len(sides['north'])} pins on {north_tracks} M5 tracks "
                  f"({100 * share:.1f} %, under {100 * TRACK_SHARE_LIMIT:.0f})")
+
+
+def lane_pin(layout, port):
+    """The lane and lane pin that a top port meets, directly or through buffers."""
+    net = layout.net_of.get(("PIN", port))
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        following = None
+        for owner, term in layout.net_members[net]:
+            match = re.match(r"^u_lane(\d)$", owner)
+            if match:
+                return int(match.group(1)), term
+            if owner != "PIN" and re.match(r"^BUF", layout.components.get(owner, ("",))[0]):
+                other = {"A": "Y", "Y": "A"}.get(term)
+                following = layout.net_of.get((owner, other)) if other else None
+        net = following
+    return None
 
 
 def check_chains(layout, lef, check, chain_numbers):

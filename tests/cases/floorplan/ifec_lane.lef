@@ -18,8 +18,8 @@ MACRO ifec_lane
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M4 ;
-        RECT 231.360 49.104 231.444 49.128 ;
+      LAYER M6 ;
+        RECT 231.374 48.896 231.444 48.928 ;
     END
   END ltx_data[0]
 END ifec_lane

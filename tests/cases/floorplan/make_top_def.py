@@ -70,16 +70,18 @@ def main():
                               f"+ FIXED ( {x} {lane_y} ) N ;")
             edge = x + sram[master][0]
 
-        # side pins inside the band, each with a port buffer in its column
+        # side pins level with the lane pins they meet, each through a port buffer in its column
         top = lane_y + lane_height
-        for name, layer, x, buffer_x in ((f"hrx{lane}_data[0]", "M4", 42, 1000),
-                                         (f"ltx{lane}_data[0]", "M6", die_width - 35, die_width - 4000)):
+        for name, lane_pin, layer, x, y, buffer_x in (
+                (f"hrx{lane}_data[0]", "hrx_data[0]", "M4", 42, lane_y + 49116, 1000),
+                (f"ltx{lane}_data[0]", "ltx_data[0]", "M6", die_width - 35, lane_y + 48912, die_width - 4000)):
             incoming = name.startswith("hrx")
             pins.append(f"- {name} + NET {name} + DIRECTION {'INPUT' if incoming else 'OUTPUT'} + USE SIGNAL\n"
-                        f"  + PORT + LAYER {layer} {SHAPES[layer]} + FIXED ( {x} {top - 2000} ) N ;")
+                        f"  + PORT + LAYER {layer} {SHAPES[layer]} + FIXED ( {x} {y} ) N ;")
             buffer = f"input{lane}" if incoming else f"output{lane}"
             components.append(f"- {buffer} {BUFFER} + PLACED ( {buffer_x} {top - 2160} ) N ;")
             nets.append(f"- {escape(name)} ( PIN {name} ) ( {buffer} {'A' if incoming else 'Y'} ) ;")
+            nets.append(f"- {buffer}_lane ( {buffer} {'Y' if incoming else 'A'} ) ( u_lane{lane} {lane_pin} ) ;")
         for name, layer, x in ((f"clk_hrx[{lane}]", "M6", 35), (f"rst_htx_n[{lane}]", "M4", 42),
                                (f"clk_lrx[{lane}]", "M6", die_width - 35), (f"rst_lrx_n[{lane}]", "M4", die_width - 42)):
             pins.append(f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
