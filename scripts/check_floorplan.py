@@ -106,10 +106,18 @@ class Def:
 
     def __init__(self, path):
         text = Path(path).read_text()
-        self.design = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
-        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-        die = [int(v) for v in re.search(
-            r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+        def required(pattern, what):
+            match = re.search(pattern, text, re.M)
+            if not match:
+                raise ValueError(f"{path} has no {what}")
+            return match.groups()
+
+        self.design = required(r"^DESIGN (\S+) ;", "DESIGN")[0]
+        self.dbu = int(required(r"^UNITS DISTANCE MICRONS (\d+)", "UNITS")[0])
+        die = [int(v) for v in required(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", "DIEAREA")]
+        for section in ("COMPONENTS", "PINS", "NETS"):
+            required(rf"^({section}) \d+ ;\n(?s:.*?)^END {section}", f"complete {section} section")
         self.die = tuple(v / self.dbu for v in die)
         self.rows = []
         for row in re.finditer(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
@@ -287,10 +295,14 @@ def main():
 
     platform = Path(args.platform)
     lef_dir = platform / "lef"
-    lef = Lef([path for path in sorted(lef_dir.glob("asap7sc7p5t_28_*_1x_220121a.lef"))]
-              + [lef_dir / f"{master}.lef" for master in KIT_SRAM_VIEWS])
+    cells = sorted(lef_dir.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
+    if not cells:
+        raise FileNotFoundError(f"no standard cell LEF in {lef_dir}")
+    lef = Lef(cells + [lef_dir / f"{master}.lef" for master in KIT_SRAM_VIEWS])
     layout = Def(args.def_file)
-    level = {"ifec_lane": "lane", "ifec_top": "top"}[layout.design]
+    level = {"ifec_lane": "lane", "ifec_top": "top"}.get(layout.design)
+    if level is None:
+        raise ValueError(f"{args.def_file} holds {layout.design}, neither ifec_lane nor ifec_top")
     config = Path(args.config or root / f"flow/{level}/config.mk")
     assignments = read_settings([config])
     settings = settings_values(assignments)

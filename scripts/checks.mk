@@ -119,8 +119,8 @@ checks-self-test: checks-floorplan-self-test $(FLAT_DIR)/func_SS/figures.csv $(F
 	@echo "self-test: the targets fail on a channel 1 um too wide"
 
 # The floorplan check must fail on an SRAM turned R90 and on an SRAM view that is not the kit's
-# own, whether the settings name a copy or the kit's file was edited, and on an input it cannot
-# read. The top comes from tests/cases/floorplan, which also passes as written.
+# own, whether the settings name a copy or the kit's file was edited, and on a DEF that is missing
+# or cut short. The top comes from tests/cases/floorplan, which also passes as written.
 FLOORPLAN_SELF_TEST_DIR ?= build/floorplan/self_test
 FLOORPLAN_CASES = tests/cases/floorplan
 floorplan_top_check = $(CHECK_PYTHON) scripts/check_floorplan.py --lane-lef $(FLOORPLAN_CASES)/ifec_lane.lef \
@@ -166,6 +166,12 @@ checks-floorplan-self-test:
 	  > $(FLOORPLAN_SELF_TEST_DIR)/missing.log; test $$? -eq 2
 	grep -q "^FAIL  check could not run: FileNotFoundError: .*missing.def" $(FLOORPLAN_SELF_TEST_DIR)/missing.log
 	@echo "self-test: the floorplan check fails on a DEF it cannot read"
+
+	awk '/^PINS / { exit } { print }' $(FLOORPLAN_SELF_TEST_DIR)/top.def > $(FLOORPLAN_SELF_TEST_DIR)/cut.def
+	$(floorplan_top_check) --platform $(CHECK_PLATFORM) --def $(FLOORPLAN_SELF_TEST_DIR)/cut.def \
+	  > $(FLOORPLAN_SELF_TEST_DIR)/cut.log; test $$? -eq 2
+	grep -q "^FAIL  check could not run: ValueError: .*cut.def has no complete PINS section" $(FLOORPLAN_SELF_TEST_DIR)/cut.log
+	@echo "self-test: the floorplan check fails on a DEF cut short"
 
 # The lane's cases are bad copies of its placed DEF: the nearest SRAM's first read data port one M4
 # track off its pin, a host port on M4 behind the SRAM group, and a lane 5 um taller than the outline.
