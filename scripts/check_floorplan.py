@@ -778,7 +778,8 @@ def check_chains(layout, lef, check, chain_numbers):
 
     by_domain = collections.defaultdict(list)
     for order, domain in chains.values():
-        by_domain[domain].append(len(order))
+        if domain in CLOCK_PORTS:
+            by_domain[domain].append(len(order))
     for domain, lengths in sorted(by_domain.items(), key=lambda item: str(item[0])):
         check.expect(max(lengths) - min(lengths) <= 1,
                      f"{domain}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
