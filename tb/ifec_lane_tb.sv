@@ -432,6 +432,46 @@ module ifec_lane_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // stream switches against tx_lock: a stream restarted in cycle r sends its line word 0 in cycle
+  // r + 6, where r is the first cycle with tx_lock high, or the cycle after the first with it low
+
+  longint lock_rise_cycle = -1;
+  longint lock_fall_cycle = -1;
+  longint seen_valid_cycle = -1;
+  longint seen_filler_cycle = -1;
+  logic last_lock_sample = 1'b0;
+  int switches_checked;
+
+  always @(negedge clk_core) begin
+    if (core_known && rst_core_n && tx_lock === 1'b1 && last_lock_sample !== 1'b1) begin
+      lock_rise_cycle = model.core_cycles;
+    end
+    if (core_known && tx_lock === 1'b0 && last_lock_sample === 1'b1) begin
+      lock_fall_cycle = model.core_cycles;
+    end
+    last_lock_sample = tx_lock;
+  end
+
+  always @(posedge clk_core) begin
+    if (model.tx_valid_cycle != seen_valid_cycle) begin
+      seen_valid_cycle = model.tx_valid_cycle;
+      switches_checked++;
+      if (seen_valid_cycle != lock_rise_cycle + FILLER_FIRST_WORD) begin
+        bench_fail($sformatf("valid line word 0 in cycle %0d, tx_lock rose in cycle %0d", seen_valid_cycle,
+                             lock_rise_cycle));
+      end
+    end
+    if (model.tx_filler_cycle != seen_filler_cycle) begin
+      seen_filler_cycle = model.tx_filler_cycle;
+      switches_checked++;
+      if (seen_filler_cycle != lock_fall_cycle + 1 + FILLER_FIRST_WORD) begin
+        bench_fail($sformatf("filler line word 0 in cycle %0d, tx_lock fell in cycle %0d", seen_filler_cycle,
+                             lock_fall_cycle));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // FIFO error toggles against the flushes they cause
 
   int rx_underflow_changes;
@@ -633,6 +673,12 @@ module ifec_lane_tb;
     end
     bench_note($sformatf("TX lock %0d, RX lock %0d, %0d line words and %0d host words checked", tx_lock, rx_lock,
                          tx_checked[0], rx_checked[0]));
+    bench_note($sformatf("%0d filler segments, %0d filler line words checked, longest level run outside the valid stream %0d symbols, %0d switches against tx_lock, %0d host words dropped by the RX FIFO's trim",
+                         model.tx_filler_segments, model.tx_filler_checked, model.tx_longest_run, switches_checked,
+                         model.rx_total_drops));
+    if (model.tx_filler_segments == 0 || switches_checked == 0) begin
+      bench_fail("no filler segment or stream switch was checked");
+    end
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -745,6 +791,103 @@ module ifec_lane_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // filler: the receive side sees only a far end's filler for four marker periods and must neither
+  // lock nor count; the transmit side sends filler with tx_enable low, after a TX FIFO flush and
+  // after rst_core_n, each switch in its cycle against tx_lock. The receive search has slipped to
+  // offset 4 by the time the far end's markers begin, 16 words after its fourth period, so the
+  // stream is sent at that offset and locks two marker periods later.
+
+  task automatic run_filler();
+    int changes;
+    model.configure_tx_generated(6, 0);
+    model.configure_rx_generated(4 * RX_MARKER_PERIOD + 16, 4);
+    power_on(30.0);
+    u_agent.start_traffic();
+    model.rx_expected_lock = 4 * RX_MARKER_PERIOD + 16 + 2 * RX_MARKER_PERIOD;
+    wait_settled(1'b1, 1'b0, 2500.0, "TX lock");
+    if (rx_lock !== 1'b0 || rx_checked[0] != 0) begin
+      bench_fail("receive side locked on the far end's filler");
+    end
+
+    // tx_enable low: the line carries filler until the lane is enabled again
+    model.tx_disabled();
+    tx_enable = 1'b0;
+    wait_cycles(700);
+    if (tx_lock !== 1'b0) begin
+      bench_fail("tx_lock high with tx_enable low");
+    end
+    u_agent.tx_enabled(64);
+    tx_enable = 1'b1;
+    wait_settled(1'b1, 1'b0, 2500.0, "TX relock after tx_enable");
+
+    // a TX FIFO flush by a gap of eight host words
+    changes = tx_underflow_changes;
+    u_agent.hrx_gap(8);
+    wait_settled(1'b1, 1'b1, 4000.0, "TX relock after the gap and RX lock after the filler");
+    if (tx_underflow_changes == changes) begin
+      bench_fail("eight missing host words flushed no TX FIFO");
+    end
+    check_gray_counts("after the filler on the receive side");
+    pulse_core_reset();
+    wait_settled(1'b1, 1'b1, 2500.0, "relock after rst_core_n");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // restarts: rst_htx_n alone during a clk_htx phase step, and rst_hrx_n alone during a clk_hrx
+  // frequency step that ends inside the TX FIFO's trim window; the latency after each restart is
+  // held to the limits
+
+  task automatic run_restarts();
+    real tx_worst;
+    real rx_worst;
+    model.configure_tx_generated(6, 0);
+    model.configure_rx_generated(9, 0);
+    power_on(0.0);
+    u_agent.start_traffic();
+    wait_settled(1'b1, 1'b1, 2500.0, "first lock");
+
+    // RX: a phase step of 0.45 clk_htx cycle while rst_htx_n is held
+    rx_worst = worst_rx_latency;
+    worst_rx_latency = 0.0;
+    fork
+      u_agent.pulse_htx_reset();
+      begin
+        wait_cycles(8);
+        u_agent.htx_step(1.45, 1);
+      end
+    join
+    wait_cycles(1200);
+    bench_note($sformatf("rst_htx_n during a clk_htx phase step: RX latency after the restart %0.2f clk_lrx cycles (limit %0d)",
+                         worst_rx_latency, RX_LATENCY_LIMIT));
+    if (worst_rx_latency == 0.0 || worst_rx_latency > real'(RX_LATENCY_LIMIT)) begin
+      bench_fail($sformatf("RX latency %0.2f cycles after rst_htx_n during a clk_htx phase step", worst_rx_latency));
+    end
+    rx_worst = (worst_rx_latency > rx_worst) ? worst_rx_latency : rx_worst;
+
+    // TX: clk_hrx 3% fast, rst_hrx_n after 100 of its cycles, the step over 300 cycles later
+    model.latency_checked = 1'b0;
+    tx_worst = worst_tx_latency;
+    fork
+      u_agent.hrx_step(0.97, 400);
+      begin
+        repeat (100) @(negedge clk_hrx);
+        u_agent.pulse_hrx_reset();
+      end
+    join
+    model.latency_checked = 1'b1;
+    worst_tx_latency = 0.0;
+    wait_settled(1'b1, 1'b0, 2500.0, "TX relock after rst_hrx_n during a clk_hrx step");
+    wait_cycles(600);
+    bench_note($sformatf("rst_hrx_n during a clk_hrx step: TX latency after the restart %0.2f clk_core cycles (limit %0d)",
+                         worst_tx_latency, TX_LATENCY_LIMIT));
+    if (worst_tx_latency == 0.0 || worst_tx_latency > real'(TX_LATENCY_LIMIT)) begin
+      bench_fail($sformatf("TX latency %0.2f cycles after rst_hrx_n during a clk_hrx step", worst_tx_latency));
+    end
+    worst_tx_latency = (tx_worst > worst_tx_latency) ? tx_worst : worst_tx_latency;
+    worst_rx_latency = rx_worst;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // run selection
 
   initial begin : main
@@ -761,10 +904,13 @@ module ifec_lane_tb;
       test_name = "offsets";
     end
     bench_note($sformatf("lane run %s, clk_core period %0.4f ns", test_name, core_period));
+    load_filler_case();
     run_started = 1'b1;
     case (test_name)
       "offsets": run_offsets();
       "resets": run_resets();
+      "filler": run_filler();
+      "restarts": run_restarts();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -219,10 +219,14 @@ package ifec_tb_checker_pkg;
     // ---------------------------------------------------------------------------
     // transmit model and line TX checker
 
+    // The line after a core reset carries zero levels, five idle words and filler. Every switch
+    // between filler and the valid stream passes two idle words.
     typedef enum int {
-      TX_IDLE,
+      TX_RESET,
+      TX_FILLER,
+      TX_SWITCH,
       TX_VALID,
-      TX_ENDING
+      TX_LOST
     } tx_state_t;
 
     tx_state_t tx_state;
@@ -231,8 +235,23 @@ package ifec_tb_checker_pkg;
     longint tx_latency_next;
     longint tx_expected_lock = LOCK_NONE;
     longint tx_end_allowed = NEVER;
-    real tx_ending_until;
-    real tx_garbage_until;
+    int tx_released_samples;
+    int tx_filler_index;
+    bit tx_filler_after_reset;
+    int tx_idle_count;
+    bit tx_switch_from_valid;
+    logic [1:0] tx_level_before;
+    logic [1:0] tx_stream_state;
+    logic [1:0] tx_run_level;
+    int tx_run;
+    int tx_longest_run;
+    bit tx_run_reported;
+    longint core_cycles;
+    longint tx_valid_cycle = -1;
+    longint tx_filler_cycle = -1;
+    longint tx_reset_filler_cycle = -1;
+    int tx_filler_segments;
+    longint tx_filler_checked;
     bit tx_file_stream;
     bit tx_first_stream;
     logic [1:0] tx_previous_level = 2'd0;
@@ -359,8 +378,8 @@ package ifec_tb_checker_pkg;
     endfunction
 
     function void tx_end_stream();
-      tx_state = TX_ENDING;
-      tx_ending_until = now() + 64.0 * core_period;
+      tx_state = TX_LOST;
+      tx_idle_count = 0;
       tx_old_valid = 1'b1;
       tx_old_marker = tx_marker;
       tx_candidate_low = tx_latency_next;
@@ -412,6 +431,8 @@ package ifec_tb_checker_pkg;
       tx_expected_lock = LOCK_NONE;
       tx_end_allowed = NEVER;
       tx_state = TX_VALID;
+      tx_stream_state = tx_level_before;
+      tx_valid_cycle = core_cycles;
       tx_file_stream = tx_first_stream && (tx_file_words > 0);
       tx_first_stream = 1'b0;
       tx_starts[lane]++;
@@ -439,8 +460,8 @@ package ifec_tb_checker_pkg;
           end
         end
         if (fitting == '0) begin
-          if (tx_line_dependency(index) >= tx_end_allowed) begin
-            tx_end_stream();
+          if (bits == IDLE_LINE_WORD) begin
+            tx_valid_ends(index);
             return;
           end
           bench_fail($sformatf("%s TX: line word %0d after relock fits no count of words in the branches",
@@ -462,8 +483,8 @@ package ifec_tb_checker_pkg;
                                lane_text(), index));
           return;
         end
-        if (tx_line_dependency(index) >= tx_end_allowed) begin
-          tx_end_stream();
+        if (bits == IDLE_LINE_WORD) begin
+          tx_valid_ends(index);
           return;
         end
         bench_fail($sformatf("%s TX: line word %0d (marker %0d) expected %h got %h", lane_text(), index, tx_marker,
@@ -477,7 +498,7 @@ package ifec_tb_checker_pkg;
           bench_fail($sformatf("%s TX: line word %0d differs from line_out.hex", lane_text(), index));
           return;
         end
-        if (levels != case_line_out_precoded[case_base + index]) begin
+        if (levels != precoded_from(case_line_out_precoded[case_base + index], tx_stream_state)) begin
           bench_fail($sformatf("%s TX: line word %0d levels differ from line_out_precoded.hex", lane_text(), index));
           return;
         end
@@ -507,18 +528,155 @@ package ifec_tb_checker_pkg;
       window_step(1, 1'b1);
     endfunction
 
-    function void tx_idle_word(input logic [199:0] bits, input logic [199:0] levels);
-      if (bits == '0) begin
+    // Levels precoded from state 0, moved to a precoder that held level s before the word: each
+    // symbol's level differs by -s at even and +s at odd positions.
+    function logic [199:0] precoded_from(input logic [199:0] levels, input logic [1:0] state);
+      logic [199:0] moved;
+      for (int symbol = 0; symbol < 100; symbol++) begin
+        moved[2 * symbol +: 2] = levels[2 * symbol +: 2] + ((symbol % 2 == 0) ? -state : state);
+      end
+      return moved;
+    endfunction
+
+    // The valid stream leaves through two idle words; only a disturbance or a disabled lane ends it.
+    // The gearboxes drop what they hold at the switch, so the last line word sent may depend on a
+    // host word up to a pipeline's worth of words before the one that ended the stream.
+    function void tx_valid_ends(input longint index);
+      if (tx_line_dependency(index) + TX_LATENCY_LIMIT < tx_end_allowed && !tx_may_end_unlocked) begin
+        bench_fail($sformatf("%s TX: valid stream ended at line word %0d with no cause", lane_text(), index));
+        tx_expected_lock = LOCK_ANY;
+      end
+      tx_end_stream();
+      tx_state = TX_SWITCH;
+      tx_switch_from_valid = 1'b1;
+      tx_idle_count = 1;
+      tx_run = 0;
+    endfunction
+
+    function void tx_filler_word(input logic [199:0] bits, input logic [199:0] levels);
+      if (bits == IDLE_LINE_WORD) begin
+        tx_state = TX_SWITCH;
+        tx_switch_from_valid = 1'b0;
+        tx_idle_count = 1;
         return;
       end
-      if (bits[49:0] == AM_GROUP) begin
+      if (bits != filler_line(tx_filler_index)) begin
+        bench_fail($sformatf("%s TX: filler line word %0d expected %h got %h", lane_text(), tx_filler_index,
+                             filler_line(tx_filler_index), bits));
+        tx_state = TX_LOST;
+        return;
+      end
+      if (tx_filler_index < case_filler_lines) begin
+        if (case_filler_line[tx_filler_index] != bits) begin
+          bench_fail($sformatf("%s TX: filler line word %0d agrees with the bench but not with filler/line_out.hex",
+                               lane_text(), tx_filler_index));
+        end
+        if (tx_filler_after_reset && tx_filler_index + FILLER_FIRST_WORD < case_filler_cycles &&
+            case_filler_levels[tx_filler_index + FILLER_FIRST_WORD] != levels) begin
+          bench_fail($sformatf("%s TX: levels of filler line word %0d after rst_core_n differ from ltx_after_reset.hex",
+                               lane_text(), tx_filler_index));
+        end
+      end
+      tx_filler_index++;
+      tx_filler_checked++;
+    endfunction
+
+    function void tx_start_filler(input bit after_reset);
+      tx_state = TX_FILLER;
+      tx_filler_index = 0;
+      tx_filler_after_reset = after_reset;
+      tx_filler_segments++;
+      if (after_reset) begin
+        tx_reset_filler_cycle = core_cycles;
+      end else begin
+        tx_filler_cycle = core_cycles;
+      end
+      bench_note($sformatf("%s TX: filler from line word 0 %s", lane_text(),
+                           after_reset ? "after rst_core_n" : "after the valid stream"));
+    endfunction
+
+    // the second idle word, then filler line word 0 or, from filler, the valid stream's marker word
+    function void tx_switch_word(input logic [199:0] bits, input logic [199:0] levels);
+      if (tx_idle_count == 1) begin
+        if (bits != IDLE_LINE_WORD) begin
+          bench_fail($sformatf("%s TX: one idle word alone at a stream switch, then %h", lane_text(), bits));
+          tx_state = TX_LOST;
+          return;
+        end
+        tx_idle_count = 2;
+        return;
+      end
+      if (bits == filler_line(0) && (tx_switch_from_valid || tx_idle_count == 3)) begin
+        tx_start_filler(1'b0);
+        tx_filler_word(bits, levels);
+        return;
+      end
+      if (bits[49:0] == AM_GROUP && (!tx_switch_from_valid || tx_idle_count == 3)) begin
+        tx_run = 0;
         tx_start_stream(bits, levels);
         return;
       end
-      if (now() < tx_garbage_until) begin
+      bench_fail($sformatf("%s TX: after the idle words of a switch from %s, line word %h", lane_text(),
+                           tx_switch_from_valid ? "the valid stream" : "filler", bits));
+      tx_state = TX_LOST;
+    endfunction
+
+    // After rst_core_n rises: two zero words (the reset synchronizer's second edge and the restart
+    // cycle), five idle words, then filler line word 0, all as ltx_after_reset.hex gives them.
+    function void tx_reset_word(input logic [199:0] bits, input logic [199:0] levels);
+      int index;
+      tx_released_samples++;
+      index = tx_released_samples - 2;
+      if (index < FILLER_FIRST_WORD && index < case_filler_cycles) begin
+        if (levels != case_filler_levels[index < 0 ? 0 : index]) begin
+          bench_fail($sformatf("%s TX: ltx_data %h in cycle %0d after rst_core_n rose, ltx_after_reset.hex gives %h",
+                               lane_text(), levels, tx_released_samples, case_filler_levels[index < 0 ? 0 : index]));
+          tx_state = TX_LOST;
+        end
         return;
       end
-      bench_fail($sformatf("%s TX: non-zero line word %h while not locked", lane_text(), bits));
+      if (index < FILLER_FIRST_WORD) begin
+        if ((index <= 0 && levels != '0) || (index > 0 && bits != IDLE_LINE_WORD)) begin
+          bench_fail($sformatf("%s TX: ltx_data %h in cycle %0d after rst_core_n rose", lane_text(), levels,
+                               tx_released_samples));
+          tx_state = TX_LOST;
+        end
+        return;
+      end
+      tx_start_filler(1'b1);
+      tx_filler_word(bits, levels);
+    endfunction
+
+    // only after a failure: wait for two idle words and take up the line again
+    function void tx_lost_word(input logic [199:0] bits, input logic [199:0] levels);
+      if (bits == IDLE_LINE_WORD) begin
+        tx_idle_count++;
+        return;
+      end
+      if (tx_idle_count >= 2) begin
+        tx_idle_count = 3;
+        tx_switch_word(bits, levels);
+        return;
+      end
+      tx_idle_count = 0;
+    endfunction
+
+    // outside the valid stream no level may stay for long
+    function void tx_line_runs(input logic [199:0] levels);
+      for (int symbol = 0; symbol < 100; symbol++) begin
+        if (tx_run > 0 && levels[2 * symbol +: 2] == tx_run_level) begin
+          tx_run++;
+        end else begin
+          tx_run = 1;
+          tx_run_level = levels[2 * symbol +: 2];
+        end
+        tx_longest_run = (tx_run > tx_longest_run) ? tx_run : tx_longest_run;
+        if (tx_run > FILLER_LONGEST_RUN && !tx_run_reported) begin
+          bench_fail($sformatf("%s TX: ltx holds level %0d for %0d symbols outside the valid stream", lane_text(),
+                               tx_run_level, tx_run));
+          tx_run_reported = 1'b1;
+        end
+      end
     endfunction
 
 
@@ -593,6 +751,7 @@ package ifec_tb_checker_pkg;
       logic [199:0] levels;
       logic [99:0] flags;
       logic [299:0] file_word;
+      logic [199:0] filler;
       longint position;
       longint codeword;
       int symbol;
@@ -615,7 +774,9 @@ package ifec_tb_checker_pkg;
           levels[2 * i +: 2] = level;
           flags[i] = file_word[200 + i];
         end else if (position < rx_origin) begin
-          rx_source_level = 2'd0 - rx_source_level;
+          // a far end that has not locked yet sends filler
+          filler = filler_line(int'(position / 100));
+          rx_source_level = gray_level(filler[2 * (position % 100)], filler[2 * (position % 100) + 1]) - rx_source_level;
           levels[2 * i +: 2] = rx_source_level;
           flags[i] = 1'b0;
         end else begin
@@ -826,6 +987,43 @@ package ifec_tb_checker_pkg;
       return now() < rx_drop_allowed_until || rx_captured_count > rx_drop_allowed_from_word;
     endfunction
 
+    // The RX FIFO's write side may drop single words in its trim window after each start: at most
+    // RX_TRIM_SLOTS of them, never two in a row, all within about 900 clk_lrx cycles. The bench
+    // takes a word that is missing as dropped when the word after it arrives in that window.
+    localparam int RX_TRIM_WORDS = 960;
+    localparam int RX_TRIM_SLOTS = 48;
+    longint rx_trim_until = -1;
+    int rx_trim_drops;
+    bit rx_dropped_last;
+    int rx_total_drops;
+
+    function void rx_trim_open();
+      rx_trim_until = rx_out_next + RX_TRIM_WORDS;
+      rx_trim_drops = 0;
+      rx_dropped_last = 1'b0;
+    endfunction
+
+    function bit rx_fits(input logic [199:0] data, input longint index);
+      for (int k = 0; k < 64; k++) begin
+        if (rx_candidates[k] && rx_expected(index, rx_candidate_low + k) == data) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function bit rx_trim_dropped(input logic [199:0] data, input longint index);
+      if (index >= rx_trim_until || rx_dropped_last || rx_trim_drops >= RX_TRIM_SLOTS || index + 1 >= rx_words_made) begin
+        return 1'b0;
+      end
+      if (rx_fits(data, index) || !rx_fits(data, index + 1)) begin
+        return 1'b0;
+      end
+      rx_trim_drops++;
+      rx_total_drops++;
+      return 1'b1;
+    endfunction
+
     function void rx_compare(input logic [199:0] data);
       longint index;
       longint taken;
@@ -839,6 +1037,13 @@ package ifec_tb_checker_pkg;
         rx_stream_active = 1'b0;
         rx_expected_lock = LOCK_ANY;
         return;
+      end
+      if (rx_trim_dropped(data, index)) begin
+        rx_out_next++;
+        index++;
+        rx_dropped_last = 1'b1;
+      end else begin
+        rx_dropped_last = 1'b0;
       end
       if (rx_candidates != 64'd1 || rx_candidate_low != 0) begin
         for (int k = 0; k < 64; k++) begin
@@ -943,6 +1148,7 @@ package ifec_tb_checker_pkg;
       rx_stream_codewords = 0;
       rx_process();
       rx_out_next = 0;
+      rx_trim_open();
       rx_out_state = RX_ACTIVE;
       rx_expected_lock = LOCK_NONE;
       rx_resync_expected = 1'b0;
@@ -965,6 +1171,7 @@ package ifec_tb_checker_pkg;
           bench_note($sformatf("%s RX: htx resumed at word %0d, %0d words dropped", lane_text(), index,
                                index - rx_out_next));
           rx_out_next = index;
+          rx_trim_open();
           rx_out_state = RX_ACTIVE;
           window_reset(2);
           window_reset(3);
@@ -1012,6 +1219,7 @@ package ifec_tb_checker_pkg;
     // latency limit, so a shorter reset fails the bench.
     function void core_edge(input real time_ns, input bit reset_n);
       last_core_edge = time_ns;
+      core_cycles++;
       if (!reset_n) begin
         core_reset_edges++;
       end else begin
@@ -1038,24 +1246,31 @@ package ifec_tb_checker_pkg;
         return;
       end
       previous_flag = 1'b0;
+      tx_level_before = tx_previous_level;
       line_decode(levels, '0, tx_previous_level, previous_flag, bits, unused_flags);
-      if (core_reset_edges >= RESET_ACTED_EDGES && levels != '0) begin
-        bench_fail($sformatf("%s TX: ltx_data not zero during rst_core_n", lane_text()));
+      if (core_reset_edges >= RESET_ACTED_EDGES) begin
+        if (levels != '0) begin
+          bench_fail($sformatf("%s TX: ltx_data not zero during rst_core_n", lane_text()));
+        end
+        if (tx_state == TX_VALID) begin
+          tx_end_stream();
+        end
+        tx_state = TX_RESET;
+        tx_released_samples = 0;
+        tx_run = 0;
+        tx_run_reported = 1'b0;
+        return;
       end
       case (tx_state)
-        TX_IDLE: begin
-          tx_idle_word(bits, levels);
-        end
-        TX_VALID: begin
-          tx_valid_word(bits, levels);
-        end
-        default: begin
-          if (now() >= tx_ending_until) begin
-            tx_state = TX_IDLE;
-            tx_idle_word(bits, levels);
-          end
-        end
+        TX_RESET: tx_reset_word(bits, levels);
+        TX_FILLER: tx_filler_word(bits, levels);
+        TX_SWITCH: tx_switch_word(bits, levels);
+        TX_VALID: tx_valid_word(bits, levels);
+        default: tx_lost_word(bits, levels);
       endcase
+      if (tx_state != TX_VALID && !(tx_state == TX_RESET && tx_released_samples <= 2)) begin
+        tx_line_runs(levels);
+      end
     endfunction
 
     function logic [299:0] lrx_drive();
@@ -1328,7 +1543,6 @@ package ifec_tb_checker_pkg;
       tx_reschedule(host_next, marker);
       tx_end_allowed = host_next - 48;
       tx_expected_lock = marker + TX_MARKER_PERIOD * (tx_offset + 2);
-      tx_garbage_until = now() + 8.0 * core_period;
     endfunction
 
     function void core_reset_end();

@@ -267,6 +267,92 @@ package ifec_tb_pkg;
     return pair[399:200];
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // line filler: PRBS31 x^31 + x^28 + 1 from all ones, the same in every segment
+
+  localparam logic [199:0] IDLE_LINE_WORD = {100{2'b10}};
+  localparam int FILLER_FIRST_WORD = 6;
+  // The model's filler holds one level for at most 16 symbols in its first 20,000 line words,
+  // which no run outlasts; a zero line would hold it for the whole word.
+  localparam int FILLER_LONGEST_RUN = 16;
+
+  logic [199:0] filler_words [$];
+  logic [199:0] filler_lines [$];
+  logic [30:0] filler_state = '1;
+
+  function automatic logic [199:0] filler_word(input int index);
+    /*verilator no_inline_task*/
+    logic [199:0] word;
+    logic feedback;
+    while (filler_words.size() <= index) begin
+      for (int position = 0; position < 200; position++) begin
+        feedback = filler_state[30] ^ filler_state[27];
+        filler_state = {filler_state[29:0], feedback};
+        word[position] = feedback;
+      end
+      filler_words.push_back(word);
+    end
+    return filler_words[index];
+  endfunction
+
+  // line word j of a filler segment: its words cut into messages, encoded and cut into line words
+  function automatic logic [199:0] filler_line(input int index);
+    /*verilator no_inline_task*/
+    longint first_bit;
+    logic [399:0] pair;
+    logic [431:0] bits;
+    int codeword;
+    while (filler_lines.size() <= index) begin
+      codeword = (200 * filler_lines.size()) / 144;
+      for (int k = 0; k < 3; k++) begin
+        first_bit = 136 * longint'(codeword + k);
+        pair = {filler_word(int'(first_bit / 200) + 1), filler_word(int'(first_bit / 200))} >> (first_bit % 200);
+        bits[144 * k +: 144] = bch_encode(pair[135:0]);
+      end
+      bits = bits >> (200 * filler_lines.size() - 144 * codeword);
+      filler_lines.push_back(bits[199:0]);
+    end
+    return filler_lines[index];
+  endfunction
+
+  // filler case: the filler's line bits and ltx_data from the restart after a core reset
+  localparam int FILLER_CASE_WORDS = 2048;
+  logic [199:0] case_filler_line [FILLER_CASE_WORDS];
+  logic [199:0] case_filler_levels [FILLER_CASE_WORDS];
+  int case_filler_lines;
+  int case_filler_cycles;
+
+  task automatic load_filler_case();
+    string key;
+    int value;
+    int handle;
+    handle = $fopen("tests/cases/filler/meta.txt", "r");
+    if (handle == 0) begin
+      $display("BENCH FAIL cannot open tests/cases/filler/meta.txt");
+      $error("no filler case");
+      return;
+    end
+    while (!$feof(handle)) begin
+      if ($fscanf(handle, "%s %d\n", key, value) != 2) begin
+        break;
+      end
+      if (key == "line_out_words") begin
+        case_filler_lines = value;
+      end else if (key == "ltx_after_reset_words") begin
+        case_filler_cycles = value;
+      end
+    end
+    $fclose(handle);
+    if (case_filler_lines <= 0 || case_filler_lines > FILLER_CASE_WORDS || case_filler_cycles <= FILLER_FIRST_WORD ||
+        case_filler_cycles > FILLER_CASE_WORDS) begin
+      $display("BENCH FAIL filler case: word counts in meta.txt missing or too large");
+      $error("bad filler case");
+      return;
+    end
+    $readmemh("tests/cases/filler/line_out.hex", case_filler_line, 0, case_filler_lines - 1);
+    $readmemh("tests/cases/filler/ltx_after_reset.hex", case_filler_levels, 0, case_filler_cycles - 1);
+  endtask
+
   // stateless random words
   function automatic logic [63:0] mix64(input logic [63:0] value);
     /*verilator no_inline_task*/

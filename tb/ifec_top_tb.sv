@@ -921,6 +921,8 @@ module ifec_top_tb;
   //   lane 7  register writes, then both enables off (RX underflow), rst_htx_n, and back on through
   //           rst_cfg_n
 
+  bit lane6_stepped;
+
   task automatic run_scenarios();
     int tx_base [LANES];
     int rx_base [LANES];
@@ -965,10 +967,13 @@ module ifec_top_tb;
         u_lane5.pulse_lrx_reset();
       end
       begin
+        // the step waits for the end of the RX FIFO's trim window after the restart, whose drops
+        // would otherwise take up the step's words and leave no overflow
         wait_cycles(200);
         u_lane6.pulse_htx_reset();
-        wait_cycles(60);
-        u_lane6.htx_step(1.03, 300);
+        wait_cycles(950);
+        u_lane6.htx_step(1.06, 200);
+        lane6_stepped = 1'b1;
       end
     join_none
     expected_fifo_errors[16 + 6] = 1'b1;
@@ -996,6 +1001,8 @@ module ifec_top_tb;
     wait_settled(8'h00, 8'h20, 1500.0, "lane 5 relock after rst_lrx_n");
     lane_model(5).inject_single_errors(lane_model(5).rx_future_codeword(8), 4, 5);
     wait_cycles(60);
+    wait (lane6_stepped);
+    wait_cycles(20);
     check_fifo_errors("after the first FIFO errors");
     u_axi.expect_write(ADDR_FIFO_ERRORS, 32'hFFFFFFFF, 4'b1000, RESP_OKAY, "W1C of byte 3");
     expected_fifo_errors[31:24] = '0;
@@ -1042,9 +1049,11 @@ module ifec_top_tb;
     // The step fills lane 4's TX FIFO beyond its level with locked clocks, so its latency is not
     // held to the limit until rst_core_n has flushed the FIFO.
     lane_model(4).latency_checked = 1'b0;
+    // Lane 6's TX FIFO restarted after its gap not long before, and in its trim window an extra
+    // word each 18 cycles outruns a 3% step, so its step is 10%.
     fork
       u_lane4.hrx_step(0.97, 300);
-      u_lane6.hrx_step(0.97, 300);
+      u_lane6.hrx_step(0.90, 300);
       begin
         u_lane5.htx_step(0.97, 300);
         wait_cycles(40);
@@ -1104,6 +1113,7 @@ module ifec_top_tb;
       test_name = "workload";
     end
     bench_note($sformatf("run %s, clk_core period %0.4f ns", test_name, core_period));
+    load_filler_case();
     watchdog_ns = (test_name == "scenarios") ? 7500.0 : 5000.0;
     run_started = 1'b1;
     case (test_name)
