@@ -108,3 +108,43 @@ scan-shift-top:
 
 scan-shift-selftest:
 	$(SCAN_SHIFT) $(SCAN_LANE_ARGS) --self-test --work $(SCAN_SHIFT_DIR)/lane
+
+# FIFO unit test: tx_fifo and rx_fifo alone, with the bench's own two-flop synchronizer standing in
+# for rtl/ifec_sync.sv so that every pointer and ready bit reaches its first flop 0 to 700 ps late.
+# FIFO_UNIT_RTL points the run at another RTL folder, FIFO_UNIT_DIR keeps its files apart.
+FIFO_UNIT_RTL ?= rtl
+FIFO_UNIT_DIR ?= build/fifo_unit
+FIFO_UNIT_FILES = $(FIFO_UNIT_RTL)/ifec_pkg.sv tb/fifo/fifo_unit_pkg.sv tb/fifo/ifec_sync_delayed.sv \
+	$(FIFO_UNIT_RTL)/ifec_reset_sync.sv $(FIFO_UNIT_RTL)/ifec_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv \
+	$(FIFO_UNIT_RTL)/tx_fifo.sv $(FIFO_UNIT_RTL)/rx_fifo.sv tb/fifo/fifo_unit_tb.sv
+FIFO_UNIT_LOG = $(FIFO_UNIT_DIR)/fifo_unit.log
+FIFO_UNIT_STATUS = $(FIFO_UNIT_DIR)/fifo_unit.status
+FIFO_UNIT_FAULT = tests/faults/fifo_start_fill.patch
+
+.PHONY: fifo-unit fifo-unit-fault
+
+# A hang is cut after two minutes; the run takes about ten seconds.
+fifo-unit:
+	mkdir -p $(FIFO_UNIT_DIR)
+	rm -f $(FIFO_UNIT_LOG) $(FIFO_UNIT_STATUS)
+	printf '%s\n' $(FIFO_UNIT_FILES) > $(FIFO_UNIT_DIR)/files.f
+	timeout 120 $(POPPY) sim -f $(FIFO_UNIT_DIR)/files.f --top fifo_unit_tb --timescale 1ns/1ps --seed 1 \
+		--threads $(SIM_THREADS) --status $(FIFO_UNIT_STATUS) --status-ended > $(FIFO_UNIT_LOG) 2>&1 \
+		|| { status=$$?; grep -m 10 'BENCH FAIL' $(FIFO_UNIT_LOG); tail -n 5 $(FIFO_UNIT_LOG); \
+		     echo "fifo-unit: simulator exit status $$status"; exit 1; }
+	! grep -E 'BENCH FAIL|ERROR|FATAL|[Aa]ssertion' $(FIFO_UNIT_LOG)
+	grep -q '^finish ' $(FIFO_UNIT_STATUS) || { echo "fifo-unit: run did not reach \$$finish"; exit 1; }
+	grep -q '^BENCH PASS$$' $(FIFO_UNIT_LOG) || { tail -n 20 $(FIFO_UNIT_LOG); echo "fifo-unit: no BENCH PASS"; exit 1; }
+	grep -E '^FIGURE fifo_' $(FIFO_UNIT_LOG)
+
+# The same test on a copy of the RTL with the planted fault of FIFO_UNIT_FAULT; it passes only
+# when that run fails with a BENCH FAIL of its own.
+fifo-unit-fault:
+	rm -rf $(FIFO_UNIT_DIR)/fault
+	mkdir -p $(FIFO_UNIT_DIR)/fault
+	cp -r $(FIFO_UNIT_RTL) $(FIFO_UNIT_DIR)/fault/rtl
+	patch -s -d $(FIFO_UNIT_DIR)/fault -p1 < $(FIFO_UNIT_FAULT)
+	! $(MAKE) --no-print-directory fifo-unit FIFO_UNIT_RTL=$(FIFO_UNIT_DIR)/fault/rtl \
+		FIFO_UNIT_DIR=$(FIFO_UNIT_DIR)/fault > $(FIFO_UNIT_DIR)/fault/make.log 2>&1
+	grep -m 3 'BENCH FAIL' $(FIFO_UNIT_DIR)/fault/fifo_unit.log \
+		|| { echo "fifo-unit-fault: the planted fault did not fail the test"; exit 1; }
