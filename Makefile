@@ -114,6 +114,7 @@ views: lane-views top-views
 -include flow/lane/Makefile.inc
 -include flow/top/Makefile.inc
 -include scripts/checks.mk
+-include scripts/arrival.mk
 
 clean:
 	rm -rf $(BUILD)/*
