@@ -864,11 +864,13 @@ module ifec_lane_tb;
     end
     rx_worst = (worst_rx_latency > rx_worst) ? worst_rx_latency : rx_worst;
 
-    // TX: clk_hrx 3% fast, rst_hrx_n after 100 of its cycles, the step over 300 cycles later
+    // TX: clk_hrx 3% fast, rst_hrx_n after 100 of its cycles, the step over 170 cycles later. The
+    // FIFO restarts about 25 cycles after the reset, so the step leaves it four words fuller than
+    // a locked start, short of an overflow, and only the trim takes them out again.
     model.latency_checked = 1'b0;
     tx_worst = worst_tx_latency;
     fork
-      u_agent.hrx_step(0.97, 400);
+      u_agent.hrx_step(0.97, 270);
       begin
         repeat (100) @(negedge clk_hrx);
         u_agent.pulse_hrx_reset();
