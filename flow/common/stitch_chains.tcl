@@ -90,6 +90,20 @@ proc remove_dead_driver { net } {
   }
 }
 
+# A port's pin, moved inside the core by two rows
+proc pin_point { bterm } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set row [[lindex [$block getRows] 0] getSite]
+  set inset [expr {2 * [$row getHeight]}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  return [list $x $y]
+}
+
 proc new_buffer { name x y input_net output_net } {
   set buffer_master $::buffer_master
   set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master $name]
@@ -206,7 +220,9 @@ dict for {domain range} $chain_domains {
     set out_name [expr {[$block findNet [$scan_out getName]] eq "NULL" ? [$scan_out getName] : "scan_out_$chain"}]
     set out_net [odb::dbNet_create $block $out_name]
     $scan_out connect $out_net
-    lassign [centre [lindex $order end]] x y
+    # The buffer stands beside the pin, inside the core, so that the port sees a
+    # short stub and the long wire from the chain end stays behind the buffer.
+    lassign [pin_point $scan_out] x y
     new_buffer "scan_out_buffer_$chain" $x $y $net $out_net
 
     puts $report "$chain $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"

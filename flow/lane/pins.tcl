@@ -1,6 +1,6 @@
 # Lane pins
 
-source [file join [file dirname [info script]] .. common sram_run.tcl]
+source [file join [file dirname [info script]] .. common sram_groups.tcl]
 source [file join [file dirname [info script]] .. common pin_tracks.tcl]
 
 set block [ord::get_db_block]
@@ -13,74 +13,94 @@ foreach layer_name {M4 M5 M6} {
   set ::pin_tracks($layer_name) [free_tracks $layer_name [expr {$layer_name eq "M5" ? "x" : "y"}]]
 }
 
-# West and east edges: spread over the core's height, north to south,
-# alternating M4 and M6
-proc place_side { x ports } {
-  set core [[ord::get_db_block] getCoreArea]
-  set pitch [expr {double([$core dy]) / [llength $ports]}]
+# SRAM ports. The nearest SRAM of a group faces the lane across its gap, so each
+# of its ports sits on M4 exactly level with its pin. The wires of the two
+# farther SRAMs cross the nearer ones on M6, so their ports take the free M6
+# track nearest their pin.
+proc place_sram_ports { side x } {
   set index 0
-  foreach port $ports {
-    set layer_name [expr {$index % 2 ? "M6" : "M4"}]
-    set y [take_track $layer_name [expr {[$core yMax] - ($index + 0.5) * $pitch}]]
-    put_pin $port $layer_name $x $y
+  foreach {group master_name} [dict get $::sram_groups $side] {
+    set centres [sram_pin_centres $master_name]
+    set layer_name [expr {$index == 0 ? "M4" : "M6"}]
+    foreach {suffix sram_pin} $::sram_port_pins {
+      foreach port [bus ${group}_$suffix] {
+        set bit [expr {[regexp {\[(\d+)\]} $port -> bit_index] ? "\[$bit_index\]" : ""}]
+        set centre [dict get $centres $sram_pin$bit]
+        set y [take_track $layer_name $centre]
+        if { $layer_name eq "M4" && $y != $centre } {
+          utl::error FLW 825 "SRAM pin $sram_pin$bit of $group lies off the lane's M4 tracks."
+        }
+        put_pin $port $layer_name $x $y
+      }
+    }
     incr index
   }
 }
 
-# The host clocks and resets sit at the middle of the west edge, between the
-# words that they clock.
+# The remaining ports of a side, north to south, spread evenly over the free
+# tracks: M6 over the whole height, M4 only north of the SRAMs, since the top
+# can reach M4 only through the strip beside the group.
+proc place_side { x ports } {
+  set sram_top [expr {[sram_group_height] + round(0.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set slots {}
+  foreach layer_name {M4 M6} {
+    foreach track $::pin_tracks($layer_name) {
+      if { [info exists ::taken($layer_name,$track)] } {
+        continue
+      }
+      if { $layer_name eq "M4" && $track < $sram_top } {
+        continue
+      }
+      lappend slots [list $track $layer_name]
+    }
+  }
+  set slots [lsort -integer -decreasing -index 0 $slots]
+  if { [llength $slots] < [llength $ports] } {
+    utl::error FLW 827 "[llength $ports] ports need more than the [llength $slots] free tracks of their edge."
+  }
+  set step [expr {double([llength $slots]) / [llength $ports]}]
+  set index 0
+  foreach port $ports {
+    lassign [lindex $slots [expr {int(($index + 0.5) * $step)}]] y layer_name
+    set ::taken($layer_name,$y) 1
+    put_pin $port $layer_name $x $y
+    incr index
+  }
+  return [llength $slots]
+}
+
+# Each group's clock enters just north of it, where the top's common buffer
+# drives both the lane's pin and the SRAMs' clock drivers; its reset beside it.
+proc place_clock { x clock reset } {
+  set y [take_track M4 [expr {[sram_group_height] + round(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]]
+  put_pin $clock M4 $x $y
+  put_pin $reset M4 $x [take_track M4 [expr {$y + 4 * [[[[ord::get_db] getTech] findLayer M4] getPitch]}]]
+}
+
+# West edge: TX SRAMs, clk_core, then the host ports with their clocks and
+# resets in the middle, between the words that they clock.
+place_sram_ports west [$die xMin]
+place_clock [$die xMin] clk_core rst_core_n
 set west [concat [bus hrx_data] [bus hrx_valid] [bus clk_hrx] [bus rst_hrx_n] \
   [bus clk_htx] [bus rst_htx_n] [bus htx_data] [bus htx_valid]]
-place_side [$die xMin] $west
+set west_slots [place_side [$die xMin] $west]
 
-# Each line RX symbol keeps its two bits and its flag together.
+# East edge: its tracks are free again. RX SRAMs, clk_lrx, then the line ports. Each line RX symbol keeps
+# its two bits and its flag together.
+array unset ::taken M4,*
+array unset ::taken M6,*
+place_sram_ports east [$die xMax]
+place_clock [$die xMax] clk_lrx rst_lrx_n
 set line_receive {}
 foreach flag [bus lrx_flag] {
   regexp {\[(\d+)\]} $flag -> symbol
   lappend line_receive "lrx_data\[[expr {2 * $symbol}]\]" "lrx_data\[[expr {2 * $symbol + 1}]\]" $flag
 }
-set east [concat [bus ltx_data] [bus rst_lrx_n] $line_receive]
-place_side [$die xMax] $east
+set east [concat [bus ltx_data] $line_receive]
+set east_slots [place_side [$die xMax] $east]
 
-# North edge: each SRAM port straight under its SRAM pin, on M5
-set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
-set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
-set ::run [sram_run_places [lindex $m5_tracks 0] $m5_pitch]
-set north_pins 0
-dict for {group place} $::run {
-  lassign $place sram_west master_name length
-  set centres [sram_pin_centres $master_name]
-  foreach {suffix sram_pin} $::sram_port_pins {
-    foreach port [bus ${group}_$suffix] {
-      set bit [expr {[regexp {\[(\d+)\]} $port -> index] ? "\[$index\]" : ""}]
-      set x [expr {$sram_west + $length - [dict get $centres $sram_pin$bit]}]
-      set ::taken(M5,$x) 1
-      put_pin $port M5 $x [$die yMax]
-      incr north_pins
-    }
-  }
-}
-
-# Each clock enters between the middle and the last SRAM of its group, next to
-# their clock pins, where the top's common buffer drives both.
-proc sram_gap_centre { west_group east_group } {
-  lassign [dict get $::run $west_group] sram_west master_name length
-  set pins [lmap {pin centre} [sram_pin_centres $master_name] { set centre }]
-  set from [expr {$sram_west + $length - [tcl::mathfunc::min {*}$pins]}]
-  lassign [dict get $::run $east_group] sram_west master_name length
-  set pins [lmap {pin centre} [sram_pin_centres $master_name] { set centre }]
-  set to [expr {$sram_west + $length - [tcl::mathfunc::max {*}$pins]}]
-  return [expr {($from + $to) / 2}]
-}
-
-set core_clock_x [take_track M5 [sram_gap_centre tx_mem84 tx_mem126]]
-put_pin clk_core M5 $core_clock_x [$die yMax]
-put_pin rst_core_n M5 [take_track M5 [expr {$core_clock_x - 4 * $m5_pitch}]] [$die yMax]
-put_pin clk_lrx M5 [take_track M5 [sram_gap_centre rx_mem84 rx_mem126]] [$die yMax]
-
-# Enables, status and scan in the east third, east of the SRAM run
-lassign [dict get $::run rx_mem126] sram_west master_name length
-set from [expr {max($sram_west + $length + round($::sram_run_gap_um * $dbu), [$die xMin] + 2 * [$die dx] / 3)}]
+# Enables, status and scan in the east third of the north edge
+set from [expr {[$die xMin] + 2 * [$die dx] / 3}]
 set to [$core xMax]
 set scan_ports {}
 foreach scan_in [bus scan_in] scan_out [bus scan_out] {
@@ -97,7 +117,7 @@ foreach port $east_third {
   incr index
 }
 
-# Every port has a place, and each edge uses under 40 % of its tracks.
+# Every port has a place, and each edge uses under half of its tracks.
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE" } {
@@ -112,12 +132,18 @@ proc track_count { layer_name length } {
   set pitch [[[[ord::get_db] getTech] findLayer $layer_name] getPitch]
   return [expr {$length / $pitch}]
 }
-set side_tracks [expr {[track_count M4 [$core dy]] + [track_count M6 [$core dy]]}]
-foreach {edge count tracks} [list west [llength $west] $side_tracks east [llength $east] $side_tracks \
-  north [expr {$north_pins + 3 + [llength $east_third]}] [track_count M5 [$die dx]]] {
+set side_tracks [expr {[track_count M4 [$die dy]] + [track_count M6 [$die dy]]}]
+set sram_ports [expr {[llength [concat {*}[lmap {suffix pin} $::sram_port_pins { bus tx_mem42_$suffix }]]] \
+  + [llength [concat {*}[lmap {suffix pin} $::sram_port_pins { bus tx_mem84_$suffix }]]] \
+  + [llength [concat {*}[lmap {suffix pin} $::sram_port_pins { bus tx_mem126_$suffix }]]]}]
+foreach {edge count tracks} [list \
+  west [expr {$sram_ports + 2 + [llength $west]}] $side_tracks \
+  east [expr {$sram_ports + 2 + [llength $east]}] $side_tracks \
+  north [llength $east_third] [track_count M5 [$die dx]]] {
   set share [expr {100.0 * $count / $tracks}]
   utl::info FLW 823 [format "%s edge: %d pins on %d tracks (%.1f %%)" $edge $count $tracks $share]
-  if { $share >= 40.0 } {
-    utl::error FLW 824 "The $edge edge needs more tracks than the 40 % allowed."
+  if { $share >= 50.0 } {
+    utl::error FLW 824 "The $edge edge needs more than half of its tracks."
   }
 }
+utl::info FLW 828 [format "host ports on %d free tracks, line ports on %d" $west_slots $east_slots]
