@@ -988,10 +988,10 @@ package ifec_tb_checker_pkg;
     endfunction
 
     // The RX FIFO's write side may drop single words in its trim window after each start: at most
-    // RX_TRIM_SLOTS of them, never two in a row, all within about 900 clk_lrx cycles. The bench
+    // 47 of them, never two in a row, all within about 900 clk_lrx cycles. The bench
     // takes a word that is missing as dropped when the word after it arrives in that window.
     localparam int RX_TRIM_WORDS = 960;
-    localparam int RX_TRIM_SLOTS = 48;
+    localparam int RX_TRIM_DROPS = 47;
     longint rx_trim_until = -1;
     int rx_trim_drops;
     bit rx_dropped_last;
@@ -1013,7 +1013,7 @@ package ifec_tb_checker_pkg;
     endfunction
 
     function bit rx_trim_dropped(input logic [199:0] data, input longint index);
-      if (index >= rx_trim_until || rx_dropped_last || rx_trim_drops >= RX_TRIM_SLOTS || index + 1 >= rx_words_made) begin
+      if (index >= rx_trim_until || rx_dropped_last || rx_trim_drops >= RX_TRIM_DROPS || index + 1 >= rx_words_made) begin
         return 1'b0;
       end
       if (rx_fits(data, index) || !rx_fits(data, index + 1)) begin

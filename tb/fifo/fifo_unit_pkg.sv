@@ -8,8 +8,8 @@ package fifo_unit_pkg;
 
   // fill trim after every start
   localparam int TRIM_SLOTS = 48;
-  localparam int TX_TRIM_FILL = 4;
-  localparam int RX_TRIM_FILL = 6;
+  localparam int TX_TRIM_FILL = 3;
+  localparam int RX_TRIM_FILL = 8;
 
   // delay modes of the pointer and ready bits on their way into the first synchronizer flop
   localparam int DELAY_NONE = 0;
@@ -168,54 +168,80 @@ package fifo_unit_pkg;
     int most_seen_fill;
     int trial_seen_fill;
 
-    // trim window of the current start and the fill after it
+    // Trim window of the current start. Idle cycles cut the time into periods, and a period whose
+    // lowest fill stays above the threshold ends in a trim at the next idle cycle. The first idle
+    // cycle of a window only begins the first period.
     bit window_armed;
     bit window_open;
     int window_slots;
     int window_trims;
+    int period_low;
+    bit period_judged;
     int trims;
     int windows;
+    int most_trims;
+    int most_low_after_trim;
+    int trial_low_after_trim;
     int most_fill_after_trim;
     int trial_fill_after_trim;
-    int most_trims;
 
     function void window_start();
       window_armed = 1'b0;
       window_open = 1'b1;
       window_slots = 0;
       window_trims = 0;
+      period_low = 99;
+      period_judged = 1'b0;
       windows++;
     endfunction
 
-    // one idle slot of the window: fill is the trimming side's measure that the slot acts on;
-    // outside the window the same measure is the fill that the trim left
-    function void idle_slot(input int fill, input int threshold, input bit trimmed);
-      bit expected;
-      if (!window_open) begin
+    // an idle cycle, before its own fill is counted: whether a trim is due, and whether the side
+    // trimmed (for the read side, which the bench sees) or will trim (the bench's own prediction)
+    function bit trim_due(input int threshold);
+      return window_open && window_slots > 0 && period_low > threshold;
+    endfunction
+
+    function void idle_cycle(input int threshold, input bit trimmed);
+      bit due;
+      due = trim_due(threshold);
+      if (window_open) begin
+        if (trimmed != due) begin
+          unit_fail($sformatf("%s: idle cycle %0d of the trim window after a period with lowest fill %0d %s", name,
+                              window_slots + 1, period_low, trimmed ? "trimmed a word" : "trimmed no word"));
+        end
+        window_trims += int'(trimmed);
+        trims += int'(trimmed);
+        window_slots++;
+        if (window_slots == TRIM_SLOTS) begin
+          window_open = 1'b0;
+          most_trims = (window_trims > most_trims) ? window_trims : most_trims;
+        end
+      end else begin
         if (trimmed) begin
-          unit_fail($sformatf("%s: trim outside the window (fill %0d)", name, fill));
+          unit_fail($sformatf("%s: trim outside the window", name));
         end
-        if (measuring && !flushed && streaming && fill >= 0) begin
-          most_fill_after_trim = (fill > most_fill_after_trim) ? fill : most_fill_after_trim;
-          trial_fill_after_trim = (fill > trial_fill_after_trim) ? fill : trial_fill_after_trim;
+        // the first whole period after the window must sit at or below the threshold
+        if (measuring && !flushed && streaming && !period_judged && period_low < 99) begin
+          if (period_low > threshold) begin
+            unit_fail($sformatf("%s: lowest fill %0d in the period after the trim window, above %0d", name,
+                                period_low, threshold));
+          end
+          period_judged = 1'b1;
         end
-        return;
+        if (measuring && !flushed && streaming && period_low < 99) begin
+          most_low_after_trim = (period_low > most_low_after_trim) ? period_low : most_low_after_trim;
+          trial_low_after_trim = (period_low > trial_low_after_trim) ? period_low : trial_low_after_trim;
+        end
       end
-      expected = fill > threshold;
-      if (trimmed != expected) begin
-        unit_fail($sformatf("%s: idle slot %0d of the trim window with fill %0d %s", name, window_slots + 1, fill,
-                            trimmed ? "trimmed a word" : "trimmed no word"));
-      end
-      window_trims += int'(trimmed);
-      trims += int'(trimmed);
-      window_slots++;
-      if (window_slots == TRIM_SLOTS) begin
-        window_open = 1'b0;
-        most_trims = (window_trims > most_trims) ? window_trims : most_trims;
-        if (fill - int'(trimmed) > threshold) begin
-          unit_fail($sformatf("%s: fill %0d at the end of the trim window, above %0d", name, fill - int'(trimmed),
-                              threshold));
-        end
+      period_low = 99;
+    endfunction
+
+    // the fill of every cycle, idle cycles after idle_cycle
+    function void cycle_fill(input int fill);
+      period_low = (fill < period_low) ? fill : period_low;
+      if (!window_open && measuring && !flushed && streaming) begin
+        most_fill_after_trim = (fill > most_fill_after_trim) ? fill : most_fill_after_trim;
+        trial_fill_after_trim = (fill > trial_fill_after_trim) ? fill : trial_fill_after_trim;
       end
     endfunction
 
@@ -230,6 +256,7 @@ package fifo_unit_pkg;
       trial_most = 0.0;
       trial_seen_fill = 0;
       trial_fill_after_trim = 0;
+      trial_low_after_trim = 0;
     endfunction
 
     function logic [199:0] next_word(input real edge_time);

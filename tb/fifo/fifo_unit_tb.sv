@@ -220,28 +220,36 @@ module fifo_unit_tb;
   logic last_rx_underflow;
   logic last_htx_valid;
 
-  // RX trim: the window opens when the write side's copy of the read pointer first leaves its zero
-  // state and counts the cycles without a word; the word after such a cycle is dropped when the
-  // write side's fill in it was above RX_TRIM_FILL
+  // RX trim: the window opens in the cycle after the write side's copy of the read pointer first
+  // leaves its zero state, and its idle cycles are those without a word; after a trim the word of
+  // the next cycle is dropped
   bit rx_drop_next;
+  bit rx_window_next;
+  int rx_write_fill;
   int rx_seen_read_state;
 
   always @(negedge clk_lrx) begin
     lrx_slot = (lrx_slot + 1) % 18;
     rx_seen_read_state = seen_read_pointer();
+    rx_write_fill = seen_fill(rx_sync, 1'b1);
     if (!write_running) begin
       rx.window_open = 1'b0;
       rx.window_armed = 1'b1;
+      rx_window_next = 1'b0;
       rx_drop_next = 1'b0;
-    end else if (rx.window_armed && rx_seen_read_state > 0) begin
+    end else if (rx_window_next) begin
       rx.window_start();
+      rx_window_next = 1'b0;
+    end else if (rx.window_armed && rx_seen_read_state > 0) begin
+      rx.window_armed = 1'b0;
+      rx_window_next = 1'b1;
     end
     if (write_running && lrx_slot == 17) begin
-      rx_write_fill = seen_fill(rx_sync, 1'b1);
-      if (rx.window_open) begin
-        rx_drop_next = rx_write_fill > RX_TRIM_FILL;
-      end
-      rx.idle_slot(rx_write_fill, RX_TRIM_FILL, rx_drop_next);
+      rx_drop_next = rx.trim_due(RX_TRIM_FILL);
+      rx.idle_cycle(RX_TRIM_FILL, rx_drop_next);
+    end
+    if (write_running) begin
+      rx.cycle_fill(rx_write_fill);
     end
     if (lrx_slot != 17) begin
       lrx_driven_sequence = rx.written;
@@ -293,7 +301,6 @@ module fifo_unit_tb;
   int tx_write_fill;
   int tx_read_fill;
   logic last_read_started_trim;
-  int rx_write_fill;
   int rx_read_fill;
 
   // synchronizers of the pointers, found once by the edges they have seen: index 0 on the write
@@ -335,9 +342,7 @@ module fifo_unit_tb;
   end
 
   // TX trim: the window opens as the read side starts and counts the idle slots of the schedule;
-  // each acts on the read side's fill of the cycle before
-  int tx_fill_before;
-
+  // the read side's fill of every cycle goes into the period it lies in
   always @(negedge clk_core) begin
     tx_read_fill = seen_fill(tx_sync, 1'b0);
     if (!read_started) begin
@@ -346,15 +351,16 @@ module fifo_unit_tb;
       tx.window_start();
     end
     if (read_started && core_slot == 17) begin
-      tx.idle_slot(tx_fill_before, TX_TRIM_FILL, read_trim);
+      tx.idle_cycle(TX_TRIM_FILL, read_trim);
+    end
+    if (read_started) begin
+      tx.cycle_fill(tx_read_fill);
     end
     last_read_started_trim = read_started;
-    tx_fill_before = tx_read_fill;
   end
 
   always @(negedge clk_lrx) begin
-    rx_write_fill = seen_fill(rx_sync, 1'b1);
-    rx.seen_fill(rx_write_fill);
+    rx.seen_fill(seen_fill(rx_sync, 1'b1));
   end
 
   always @(negedge clk_htx) begin
@@ -483,9 +489,9 @@ module fifo_unit_tb;
     if (!tx.streaming || !rx.streaming || tx.stream_words < 1000 || rx.stream_words < 1000) begin
       unit_fail($sformatf("%s: streams of %0d TX and %0d RX words", what, tx.stream_words, rx.stream_words));
     end
-    unit_note($sformatf("%s: TX %0.2f to %0.2f cycles, %0d occupied, fill %0d after %0d trims; RX %0.2f to %0.2f cycles, %0d occupied, fill %0d after %0d trims",
-                        what, tx.trial_fewest, tx.trial_most, tx.trial_seen_fill, tx.trial_fill_after_trim,
-                        tx.window_trims, rx.trial_fewest, rx.trial_most, rx.trial_seen_fill, rx.trial_fill_after_trim,
+    unit_note($sformatf("%s: TX %0.2f to %0.2f cycles, %0d occupied, lowest fill %0d after %0d trims; RX %0.2f to %0.2f cycles, %0d occupied, lowest fill %0d after %0d trims",
+                        what, tx.trial_fewest, tx.trial_most, tx.trial_seen_fill, tx.trial_low_after_trim,
+                        tx.window_trims, rx.trial_fewest, rx.trial_most, rx.trial_seen_fill, rx.trial_low_after_trim,
                         rx.window_trims));
     tx.measuring = 1'b0;
     rx.measuring = 1'b0;
@@ -517,9 +523,9 @@ module fifo_unit_tb;
     #(4000ns);
     expect_no_errors({what, ", after the restart"});
     stream.measuring = 1'b0;
-    unit_note($sformatf("%s: %s restarted, %0d trims, then %0.2f to %0.2f cycles from write to read and fill %0d",
+    unit_note($sformatf("%s: %s restarted, %0d trims, then %0.2f to %0.2f cycles from write to read and lowest fill %0d",
                         what, stream.name, stream.window_trims, stream.trial_fewest, stream.trial_most,
-                        stream.trial_fill_after_trim));
+                        stream.trial_low_after_trim));
   endtask
 
   function automatic void expect_errors(input string what, input int overflows, input int underflows,
@@ -689,8 +695,8 @@ module fifo_unit_tb;
     $display("FIGURE fifo_rx_write_to_read_cycles %0.2f %0.2f", rx.fewest_cycles, rx.most_cycles);
     $display("FIGURE fifo_tx_seen_occupied %0d", tx.most_seen_fill);
     $display("FIGURE fifo_rx_seen_occupied %0d", rx.most_seen_fill);
-    $display("FIGURE fifo_tx_fill_after_trim %0d", tx.most_fill_after_trim);
-    $display("FIGURE fifo_rx_fill_after_trim %0d", rx.most_fill_after_trim);
+    $display("FIGURE fifo_tx_fill_after_trim %0d %0d", tx.most_low_after_trim, tx.most_fill_after_trim);
+    $display("FIGURE fifo_rx_fill_after_trim %0d %0d", rx.most_low_after_trim, rx.most_fill_after_trim);
     $display("FIGURE fifo_tx_trims %0d %0d %0d", tx.windows, tx.trims, tx.most_trims);
     $display("FIGURE fifo_rx_trims %0d %0d %0d", rx.windows, rx.trims, rx.most_trims);
     if (fail_count == 0) begin
