@@ -259,8 +259,8 @@ package fifo_unit_pkg;
       trial_low_after_trim = 0;
     endfunction
 
-    function logic [199:0] next_word(input real edge_time);
-      write_time[written % RING] = edge_time;
+    function logic [199:0] next_word();
+      write_time[written % RING] = -1.0;
       dropped[written % RING] = 1'b0;
       written++;
       return make_word(side, written - 1);

@@ -152,7 +152,7 @@ module fifo_unit_tb;
       hrx_driven = 1'b0;
     end else begin
       hrx_driven_sequence = tx.written;
-      hrx_data <= tx.next_word(0.0);
+      hrx_data <= tx.next_word();
       hrx_valid <= 1'b1;
       hrx_driven = 1'b1;
     end
@@ -253,7 +253,7 @@ module fifo_unit_tb;
     end
     if (lrx_slot != 17) begin
       lrx_driven_sequence = rx.written;
-      write_data <= rx.next_word(0.0);
+      write_data <= rx.next_word();
       if (rx_drop_next) begin
         rx.dropped[lrx_driven_sequence % fifo_stream::RING] = 1'b1;
         rx_drop_next = 1'b0;
