@@ -8,7 +8,7 @@ array set ::clock_cells {
   level2 BUFx12f_ASAP7_75t_L
   common BUFx16f_ASAP7_75t_L
   host   BUFx6f_ASAP7_75t_L
-  sram_delay BUFx4_ASAP7_75t_R
+  sram_delay BUFx2_ASAP7_75t_R
   sram_drive BUFx12f_ASAP7_75t_L
 }
 set ::clock_buffer_insts {}
@@ -16,8 +16,12 @@ set ::clock_buffer_nets {}
 # nets that the tree builder builds on, below a buffer of the script
 set ::clock_tree_roots {}
 
-# SRAMs whose driver hangs on the common buffer without a delay buffer
-set ::sram_direct {tx_mem84 tx_mem126 rx_mem42 rx_mem84 rx_mem126}
+# Each SRAM's clock pins lead the mean arrival at its lane's registers by this
+# much at SS, within the 60 to 120 ps planned, so that the read data keeps hold
+# margin and the write buses need no hold buffers.
+set ::sram_lead_ps 90.0
+# delay chains a SRAM, by instance name: the buffers in order, and the driver
+set ::sram_chains [dict create]
 
 proc um { value } {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -83,31 +87,106 @@ proc column_tree { name x top_leaf bottom_leaf input_net } {
   return $level_nets
 }
 
-# SRAM branch of one lane and side: one driver for each SRAM's two clock pins
-# (25 fF each) in the rows nearest the common buffer. The channel has no rows
-# beside the SRAMs, so a far SRAM gets its delay from its wire, and tx_mem42,
-# a few um from the west column, from a delay buffer in front of its driver.
-proc sram_branch { side lane input_net x y } {
+# SRAM branch of one lane and side: for each SRAM a chain of delay buffers and
+# one driver for its two clock pins (25 fF each), in the rows just north of the
+# SRAM at its pin edge. The common buffer beside the group also drives the
+# lane's clock pin, behind which lies the lane's own tree, so a plain driver
+# would put the SRAM pins some 265 ps ahead of the lane's registers; the chain
+# takes up all but the planned lead. tune_sram_chains sizes each chain.
+proc sram_branch { side lane input_net } {
   set block [ord::get_db_block]
-  set delayed ""
   foreach inst [$block getInsts] {
     if { ![regexp "^u_lane${lane}_${side}_(mem\\d+)\\." [$inst getName] -> group] || ![[$inst getMaster] isBlock] } {
       continue
     }
-    set source $input_net
-    if { "${side}_$group" ni $::sram_direct } {
-      if { $delayed eq "" } {
-        set delayed [clock_buffer ${side}_sram_clock_delay$lane $::clock_cells(sram_delay) $x $y $input_net]
-      }
-      set source $delayed
-    }
-    set sram_net [clock_buffer ${side}_${group}_clock$lane $::clock_cells(sram_drive) $x $y $source]
+    set box [$inst getBBox]
+    set pin_edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] - [um 1.5] : [$box xMin] + [um 1.5]}]
+    set y [expr {[$box yMax] + [um 1.6]}]
+    set name ${side}_${group}_clock$lane
+    set sram_net [clock_buffer $name $::clock_cells(sram_drive) $pin_edge $y $input_net]
     foreach pin_name {wclk rclk} {
       set iterm [$inst findITerm $pin_name]
       $iterm disconnect
       $iterm connect $sram_net
     }
+    dict set ::sram_chains [$inst getName] [dict create driver [$block findInst $name] source $input_net \
+      buffers {} x $pin_edge y $y lane $lane side $side]
+    set_sram_chain [$inst getName] 6
   }
+}
+
+# Rebuilds the delay chain in front of one SRAM's driver with count buffers.
+proc set_sram_chain { sram count } {
+  set block [ord::get_db_block]
+  set chain [dict get $::sram_chains $sram]
+  set driver_input [[dict get $chain driver] findITerm A]
+  foreach buffer [dict get $chain buffers] {
+    set output_net [[$buffer findITerm Y] getNet]
+    set ::clock_buffer_insts [lsearch -all -inline -not -exact $::clock_buffer_insts $buffer]
+    odb::dbInst_destroy $buffer
+    if { [llength [$output_net getITerms]] <= 1 } {
+      set ::clock_buffer_nets [lsearch -all -inline -not -exact $::clock_buffer_nets $output_net]
+      odb::dbNet_destroy $output_net
+    }
+  }
+  $driver_input disconnect
+  set net [dict get $chain source]
+  set buffers {}
+  set driver_name [[dict get $chain driver] getName]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [clock_buffer ${driver_name}_delay$stage $::clock_cells(sram_delay) [dict get $chain x] [dict get $chain y] $net]
+    lappend buffers [$block findInst ${driver_name}_delay$stage]
+  }
+  $driver_input connect $net
+  lappend ::clock_buffer_nets $net
+  dict set ::sram_chains $sram buffers $buffers
+}
+
+# Sizes every chain at SS from the placed buffers: the lane's registers see
+# the lane pin's arrival plus the lane's own insertion delay (its view), and
+# each SRAM pin should come the planned lead before that. A few rounds, each
+# adding or taking away the buffers that the error is worth.
+proc tune_sram_chains { } {
+  set slow ""
+  foreach scene [get_scenes] {
+    if { ![string match *fast* [get_name $scene]] } {
+      set slow $scene
+    }
+  }
+  set_propagated_clock [all_clocks]
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    set worst 0.0
+    dict for {sram chain} $::sram_chains {
+      set lane_pin [expr {[dict get $chain side] eq "tx" ? "clk_core" : "clk_lrx"}]
+      set registers [expr {[clock_pin_arrival u_lane[dict get $chain lane]/$lane_pin $slow] \
+        + [lane_clock_insertion $lane_pin [get_name $slow]]}]
+      set arrival [clock_pin_arrival $sram/wclk $slow]
+      set error [expr {$registers - $::sram_lead_ps - $arrival}]
+      set worst [expr {max($worst, abs($error))}]
+      set count [llength [dict get $chain buffers]]
+      set stage [expr {$count > 0 ? [sram_stage_delay $sram $slow] : 25.0}]
+      set step [expr {round($error / $stage)}]
+      if { $step != 0 && $count + $step >= 0 } {
+        set_sram_chain $sram [expr {$count + $step}]
+        incr changed
+      }
+    }
+    puts [format "SRAM clock chains, round %d: worst error %.1f ps, %d chains changed" $round $worst $changed]
+    if { $changed == 0 } {
+      break
+    }
+  }
+  unset_propagated_clock [all_clocks]
+}
+
+# mean delay of one buffer of an SRAM's chain, in ps
+proc sram_stage_delay { sram scene } {
+  set buffers [dict get $::sram_chains $sram buffers]
+  set first [clock_pin_arrival [[lindex $buffers 0] getName]/A $scene]
+  set last [clock_pin_arrival [[lindex $buffers end] getName]/Y $scene]
+  return [expr {max(10.0, ($last - $first) / [llength $buffers])}]
 }
 
 # Keep the buffers and their nets from the repairs, but for the nets that the

@@ -1,34 +1,39 @@
 # Clock trunks by script: clk_core, clk_lrx and the host clocks, and the trunk of clk_cfg
 
 # clk_core comes in at the west end of the north edge and runs down the west
-# column to a binary tree whose leaves are one common buffer a channel, at the
-# TX SRAMs. clk_lrx of each lane comes in on the east edge at its channel and
-# runs west to a common buffer just east of rx_mem126. Each common buffer
-# drives its lane's clock pin and the drivers of its three SRAMs' clock pins,
-# so that every SRAM offset is the difference of two branches from one point.
+# column to a binary tree whose leaves are one common buffer a band, just north
+# of the TX SRAMs. clk_lrx of each lane comes in on the east edge at its band
+# and runs to a common buffer just north of the RX SRAMs. Each common buffer
+# drives its lane's clock pin and the delay chains of its three SRAMs, so that
+# every SRAM offset is the difference of two branches from one point.
 source [file join [file dirname [info script]] clock_buffers.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] outline.tcl]
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set lane_box [[$block findInst u_lane0] getBBox]
-set lane_height [expr {[$lane_box yMax] - [$lane_box yMin]}]
-set lane_pitch [expr {[$lane_box yMin] - [[[$block findInst u_lane1] getBBox] yMin]}]
-set west_x [expr {([$die xMin] + [$lane_box xMin]) / 2 - [um 0.5]}]
-set east_x [expr {([$lane_box xMax] + [$die xMax]) / 2}]
+set outline [top_outline]
+set column [dict get $outline column]
+set west_x [expr {[$die xMin] + $column / 2}]
+set east_x [expr {[$die xMax] - $column / 2}]
 
-# middle of the channel above lane i
-proc channel_y { lane } {
-  set box [[[ord::get_db_block] findInst u_lane$lane] getBBox]
-  return [expr {[$box yMax] + $::channel_height / 2}]
+# y of a lane's clock pin, and the point in the rows north of its SRAM group,
+# beside the lane's edge, where the common buffer stands
+proc lane_pin_y { lane pin_name } {
+  set inst [[ord::get_db_block] findInst u_lane$lane]
+  set box [lindex [[lindex [[[$inst getMaster] findMTerm $pin_name] getMPins] 0] getGeometry] 0]
+  return [expr {[lindex [$inst getLocation] 1] + ([$box yMin] + [$box yMax]) / 2}]
 }
-set ::channel_height [expr {$lane_pitch - $lane_height}]
+proc common_point { lane side } {
+  set box [[[ord::get_db_block] findInst u_lane$lane] getBBox]
+  set y [expr {[$box yMin] + [sram_group_height] + [um 1.6]}]
+  set x [expr {$side eq "west" ? [$box xMin] - [um 3.0] : [$box xMax] + [um 3.0]}]
+  return [list $x $y]
+}
 
 # clk_core trunk
 # The pin stands over the west column, and its buffer drives the column down
-# to the tree's root. From the middle of the north edge, with a spine to the
-# die's centre, the trunk took two more buffers, since rows exist only in the
-# strip, the side columns and the channel ends, and the common buffers came
-# 297 ps after the pin at SS, over the top's share of 250 ps.
+# to the tree's root, whose leaves sit level with the lanes' clk_core pins.
 set core_port [$block findBTerm clk_core]
 set core_net [$core_port getNet]
 foreach iterm [$core_net getITerms] {
@@ -37,20 +42,21 @@ foreach iterm [$core_net getITerms] {
 lassign [bterm_location $core_port] pin_x pin_y
 set net [clock_buffer clk_core_port $::clock_cells(port) $west_x [expr {$pin_y - [um 2.0]}] $core_net]
 
-set level_nets [column_tree clk_core $west_x [channel_y 0] [channel_y 7] $net]
+set level_nets [column_tree clk_core $west_x [lane_pin_y 0 clk_core] [lane_pin_y 7 clk_core] $net]
 
 # common buffers, clk_core
 # Leaf pairs from north to south: lanes 0 and 1 hang on the first level 2 net.
 for {set lane 0} {$lane < 8} {incr lane} {
   set parent [lindex $level_nets [expr {$lane / 2}]]
-  set common [clock_buffer clk_core_lane$lane $::clock_cells(common) $west_x [channel_y $lane] $parent]
+  lassign [common_point $lane west] x y
+  set common [clock_buffer clk_core_lane$lane $::clock_cells(common) $x $y $parent]
   [[$block findInst u_lane$lane] findITerm clk_core] connect $common
-  sram_branch tx $lane $common $west_x [channel_y $lane]
+  sram_branch tx $lane $common
 }
 
 # clk_lrx lines
 # Each lane's port buffer stands in the east column at the pin, and its common
-# buffer in the first rows east of rx_mem126.
+# buffer north of the RX SRAMs beside the lane.
 for {set lane 0} {$lane < 8} {incr lane} {
   set port [$block findBTerm "clk_lrx\[$lane\]"]
   set port_net [$port getNet]
@@ -59,11 +65,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
   lassign [bterm_location $port] pin_x pin_y
   set net [clock_buffer clk_lrx_port$lane $::clock_cells(port) $east_x $pin_y $port_net]
-  set sram_end [[[$block findInst u_lane${lane}_rx_mem126.g_128x64.u_macro] getBBox] xMax]
-  set common_x [expr {$sram_end + [um 1.5]}]
-  set common [clock_buffer clk_lrx_lane$lane $::clock_cells(common) $common_x [channel_y $lane] $net]
+  lassign [common_point $lane east] x y
+  set common [clock_buffer clk_lrx_lane$lane $::clock_cells(common) $x $y $net]
   [[$block findInst u_lane$lane] findITerm clk_lrx] connect $common
-  sram_branch rx $lane $common $common_x [channel_y $lane]
+  sram_branch rx $lane $common
 }
 
 # host clocks
@@ -99,6 +104,11 @@ foreach iterm $cfg_sinks {
 }
 lassign [bterm_location $cfg_port] pin_x pin_y
 set cfg_strip_net [clock_buffer clk_cfg_port $::clock_cells(port) $east_x [expr {$pin_y - [um 2.0]}] $cfg_net]
+# middle of the channel above lane i, or of the strip's bottom for lane 0
+proc channel_y { lane } {
+  set box [[[ord::get_db_block] findInst u_lane$lane] getBBox]
+  return [expr {[$box yMax] + [dict get [top_outline] channel] / 2}]
+}
 set level_nets [column_tree clk_cfg $east_x [channel_y 0] [channel_y 7] $cfg_strip_net]
 
 # Each synchronizer region's sinks go to its channel's buffer, the rest to the strip.
@@ -121,6 +131,7 @@ foreach iterm $cfg_sinks {
 }
 
 global_connect
+tune_sram_chains
 finish_clock_buffers
 puts "Clock buffers placed by script: [llength $::clock_buffer_insts]"
 

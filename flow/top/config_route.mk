@@ -3,13 +3,6 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 export FLOW_VARIANT = routed
-# Run-time copies of the register files' views (rules in Makefile.inc). The
-# 128x64 view's supply bars reach to 0.048 um from its pin edge, so with the
-# macro turned R90 the router found no access to 49 of its pins; the copy
-# starts them at 0.096 um, as in the 64x64 view. The 64x64 view's pins move
-# to M5, on which the lane's wires arrive, deep enough for its minimum area.
-export SRAM_LEFS = $(WORK_HOME)/objects/sram_views/fakeregfile_64x64.lef $(WORK_HOME)/objects/sram_views/fakeregfile_128x64.lef
-
 # floorplan
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/after_floorplan_route.tcl
 export SKIP_REPAIR_TIE_FANOUT = 1

@@ -1,17 +1,15 @@
 # Lanes, SRAMs, and the regions of the register file and status synchronizers
 
 source [file join [file dirname [info script]] outline.tcl]
-source [file join [file dirname [info script]] .. common sram_run.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set outline [top_outline]
-set column [dict get $outline column]
+set lane_x [dict get $outline lane_x]
+set lane_width [dict get $outline lane_width]
 set lane_pitch [dict get $outline lane_pitch]
 set lane_height [dict get $outline lane_height]
-set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
-set m5_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
-set run [sram_run_places [lindex $m5_tracks 0] [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]]
+set channel [dict get $outline channel]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -24,41 +22,47 @@ proc microns { value } {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Lane 0 lies at the north, lane 7 on the south edge, all in R0.
+# Lane 0 lies at the north, lane 7 on the south edge, all in R0. Its TX SRAMs
+# stand west of it and its RX SRAMs east of it, upright, south edges level
+# with the lane's.
 for {set lane 0} {$lane < 8} {incr lane} {
-  set lane_x $column
   set lane_y [expr {(7 - $lane) * $lane_pitch}]
   place_macro -macro_name u_lane$lane -location [list [microns $lane_x] [microns $lane_y]] -orientation R0 -exact
 
-  # Its six SRAMs lie in the channel above it, R90 with the pins facing the
-  # lane about 2 um away, the pins themselves on M4 tracks.
-  set sram_y [expr {int(ceil(($lane_y + $lane_height + 2.0 * $dbu) / $m4_pitch)) * $m4_pitch}]
-  dict for {group place} $run {
-    lassign $place sram_x master_name length
-    set macro [lsearch -inline $macros "u_lane${lane}_$group.*"]
-    place_macro -macro_name $macro -location [list [microns [expr {$lane_x + $sram_x}]] [microns $sram_y]] \
-      -orientation R90 -exact
+  foreach side {west east} edge [list $lane_x [expr {$lane_x + $lane_width}]] {
+    dict for {group place} [sram_places $side] {
+      lassign $place offset master_name
+      set macro [lsearch -inline $macros "u_lane${lane}_$group.*"]
+      if { $macro eq "" } {
+        utl::error FLW 829 "No SRAM u_lane${lane}_$group."
+      }
+      place_macro -macro_name $macro -location [list [microns [expr {$edge + $offset}]] [microns $lane_y]] \
+        -orientation [sram_orientation $side] -exact
+    }
   }
 }
 
-# The register file keeps to the 10 um strip under the north edge, and the
-# status synchronizers of each lane sit at the east end of the channel above
-# that lane, next to its status pins. The rest of the status logic, the count
-# adders among it, stays in the strip with the counters it feeds.
+# The register file keeps to the strip under the north edge, and the status
+# synchronizers of each lane sit in the 20 um of the channel above the lane that
+# end at the lane's east edge, next to its status pins. For lane 0 that is the
+# bottom of the strip, which the register file's region leaves out. The rest of
+# the status logic, the count adders among it, stays in the strip with the
+# counters it feeds.
 set die [$block getDieArea]
+set synchronizer_width [expr {20 * $dbu}]
+set sync_east [expr {$lane_x + $lane_width}]
+set sync_west [expr {$sync_east - $synchronizer_width}]
+set strip_south [expr {7 * $lane_pitch + $lane_height}]
 set strip [odb::dbRegion_create $block register_file]
-odb::dbBox_create $strip [$die xMin] [expr {8 * $lane_pitch}] [$die xMax] [$die yMax]
+odb::dbBox_create $strip [$die xMin] $strip_south $sync_west [$die yMax]
+odb::dbBox_create $strip $sync_west [expr {$strip_south + $channel}] [$die xMax] [$die yMax]
+odb::dbBox_create $strip $sync_east $strip_south [$die xMax] [expr {$strip_south + $channel}]
 set strip_group [odb::dbGroup_create $strip register_file]
 
-# A region keeps out every cell that is not in its group, so the synchronizers
-# get only the 10 um at the very east of the channel, about a fifth full, and
-# the rest of the free end stays open for repeaters and clock buffers.
-set synchronizer_width [expr {10 * $dbu}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set lane_box [[$block findInst u_lane$lane] getBBox]
   set region [odb::dbRegion_create $block status_sync$lane]
-  odb::dbBox_create $region [expr {[$lane_box xMax] - $synchronizer_width}] [$lane_box yMax] \
-    [$lane_box xMax] [expr {[$lane_box yMin] + $lane_pitch}]
+  odb::dbBox_create $region $sync_west [$lane_box yMax] $sync_east [expr {[$lane_box yMax] + $channel}]
   set synchronizer_groups($lane) [odb::dbGroup_create $region status_sync$lane]
 }
 

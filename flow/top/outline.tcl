@@ -1,10 +1,14 @@
 # Top outline from the placed lane, shared by the floorplan and the macro placement
 
-# Lanes are stacked north to south under a 10 um strip, each below a channel of
-# at most 12 um that holds its SRAMs, between 5 um columns for the port buffers.
-# A lane's origin sits on the M5 pitch across and on the common pitch of M4 and
-# M6 up, so that its pins fall on the top's tracks; the column is widened and the
-# channel narrowed to the nearest such step. Returns database units.
+source [file join [file dirname [info script]] .. common sram_groups.tcl]
+
+# Eight bands are stacked north to south under a 10 um strip, with channels of
+# at least 4 um between them. Each band holds, west to east, a 5 um column for
+# the port buffers, the TX SRAM group, the lane, the RX SRAM group and another
+# column. A lane's origin sits on the M5 pitch across and on the common pitch
+# of M4 and M6 up, so that its pins fall on the top's tracks; the columns are
+# widened and the channels narrowed to the nearest such step. Returns database
+# units.
 proc top_outline { } {
   set tech [[ord::get_db] getTech]
   set dbu [$tech getDbUnitsPerMicron]
@@ -14,16 +18,22 @@ proc top_outline { } {
   set pitch_m6 [[$tech findLayer M6] getPitch]
   set step_y [expr {$pitch_m4 * $pitch_m6 / [greatest_divisor $pitch_m4 $pitch_m6]}]
 
-  set column [expr {int(ceil(5.0 * $dbu / $step_x)) * $step_x}]
-  set lane_pitch [expr {int(floor(([$lane getHeight] + 12.0 * $dbu) / $step_y)) * $step_y}]
+  set group [sram_group_width west]
+  set lane_x [expr {int(ceil((5.0 * $dbu + $group) / $step_x)) * $step_x}]
+  set lane_pitch [expr {int(ceil(([$lane getHeight] + 4.0 * $dbu) / $step_y)) * $step_y}]
+  set strip [expr {round(10.0 * $dbu)}]
   return [dict create \
     lanes 8 \
-    column $column \
+    column [expr {$lane_x - $group}] \
+    group $group \
+    lane_x $lane_x \
     lane_width [$lane getWidth] \
     lane_height [$lane getHeight] \
     lane_pitch $lane_pitch \
-    die_width [expr {[$lane getWidth] + 2 * $column}] \
-    die_height [expr {8 * $lane_pitch + round(10.0 * $dbu)}]]
+    channel [expr {$lane_pitch - [$lane getHeight]}] \
+    strip $strip \
+    die_width [expr {[$lane getWidth] + 2 * $lane_x}] \
+    die_height [expr {7 * $lane_pitch + [$lane getHeight] + $strip}]]
 }
 
 proc greatest_divisor { a b } {

@@ -37,14 +37,15 @@ foreach lane [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] getN
   }
 }
 
-# clk_lrx of each lane enters on the east edge at the middle of the lane's
-# channel, where its line to the RX SRAMs starts.
-set lane_pitch [expr {[lindex [[$block findInst u_lane0] getLocation] 1] - [lindex [[$block findInst u_lane1] getLocation] 1]}]
+# clk_lrx of each lane enters on the east edge level with the lane's own
+# clk_lrx pin, north of the RX SRAMs, where its port buffer and the common
+# buffer of the group stand.
 foreach clock [bus clk_lrx] {
   regexp {\[(\d+)\]} $clock -> lane
   set lane_inst [$block findInst u_lane$lane]
-  set channel_middle [expr {[[$lane_inst getBBox] yMax] + ($lane_pitch - [[$lane_inst getMaster] getHeight]) / 2}]
-  put_pin $clock M6 [$die xMax] [take_track M6 $channel_middle]
+  set box [lindex [[lindex [[[$lane_inst getMaster] findMTerm clk_lrx] getMPins] 0] getGeometry] 0]
+  set pin_y [expr {[lindex [$lane_inst getLocation] 1] + ([$box yMin] + [$box yMax]) / 2}]
+  put_pin $clock M6 [$die xMax] [take_track M6 $pin_y]
   lappend placed $clock
 }
 
@@ -53,9 +54,10 @@ foreach clock [bus clk_lrx] {
 # to the status synchronizers at the channels' east ends, the resets at the
 # middle, AXI4-Lite over the register file to the west of them and scan to the
 # east, above the lanes' own scan pins.
-set lane_box [[$block findInst u_lane0] getBBox]
-put_pin clk_core M5 [take_track M5 [expr {([$die xMin] + [$lane_box xMin]) / 2}]] [$die yMax]
-put_pin clk_cfg M5 [take_track M5 [expr {([$lane_box xMax] + [$die xMax]) / 2}]] [$die yMax]
+source [file join [file dirname [info script]] outline.tcl]
+set column [dict get [top_outline] column]
+put_pin clk_core M5 [take_track M5 [expr {[$die xMin] + $column / 2}]] [$die yMax]
+put_pin clk_cfg M5 [take_track M5 [expr {[$die xMax] - $column / 2}]] [$die yMax]
 lappend placed clk_core clk_cfg
 
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]

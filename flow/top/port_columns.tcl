@@ -1,14 +1,15 @@
 # Port buffers in the side columns
 
 # The flow buffers every data port before global placement; the buffers of the
-# west and east ports are held to the column between their pin and the lane,
-# where a few of them had spilled into the channels.
+# west and east ports are held to the column between their pin and the SRAM
+# group, where a few of them had spilled into the channels.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set lane [[$block findInst u_lane0] getBBox]
+source [file join [file dirname [info script]] outline.tcl]
+set column [dict get [top_outline] column]
 set columns [dict create \
-  west [list [$die xMin] [$lane xMin]] \
-  east [list [$lane xMax] [$die xMax]]]
+  west [list [$die xMin] [expr {[$die xMin] + $column}]] \
+  east [list [expr {[$die xMax] - $column}] [$die xMax]]]
 
 dict for {side span} $columns {
   set region [odb::dbRegion_create $block ${side}_column]
