@@ -4,9 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. Each worked concrete cases through
 it and reported only faults that could be shown with a failing case. A second
-reading of the plan added case S1. The table keeps each finding, the fix now in
-the specification, and the test or run that covers it. A test marked "planned"
-is named here and lands with the first full pass; it has not run yet.
+reading of the plan added S1, and the project's own work S2 and S3. The plan
+was then revised (upright SRAMs beside each lane, line filler, restart trim),
+with S4 and S5 from that reading, and a reviewer who had no part in the
+revision reported F1 to F6. The table keeps each finding, the fix now in the
+specification, and the test or run that covers it. A test marked "planned" is
+named here and has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +135,8 @@ is named here and lands with the first full pass; it has not run yet.
        it even with no pointer delay.
      - Both FIFOs have 12 entries with a 24-state cyclic Gray pointer.
      - bench runs ``test=workload`` and ``test=scenarios`` (no false FIFO error
-       at eight phases and at both ppm extremes). The 700 ps pointer delay and
-       slow drift were simulated only in a unit test that is not part of the
-       repository
+       at eight phases and at both ppm extremes); FIFO unit test
+       ``fifo-unit`` with 0 to 700 ps on each pointer bit and slow drift
    * - S2
      - serious
      - The reference model showed that the single-bit step takes most flagged
@@ -152,8 +154,82 @@ is named here and lands with the first full pass; it has not run yet.
        of M4 on a 96 nm pitch. Turned R90, as the floorplan places it, the
        pins lie along M4, and the minimum-area patch of each pin runs into
        the next: 6,929 router violations at the sixteen 64x64 macros (r2).
-     - The top places the macro from a run-time copy of its view with the
-       signal pins drawn on M5, where the lane's wires arrive. The macro has
-       no layout, so nothing drawn changes, but a real memory for this slot
-       must offer pins reachable from M5. Listed for integration.
-     - router DRC 0 and sign-off routing at the top (r3, w3)
+     - Withdrawn with S4. The top had placed the macro from a run-time copy
+       of its view with the pins on M5; the SRAMs now stand upright from the
+       kit's own views, and no copy of a view is made.
+     - floorplan check (settings must name the kit's views, self-test on a
+       copied view)
+   * - S4
+     - serious
+     - All 48 SRAMs were placed R90. In a FinFET process a macro's gates must
+       run the same way as the standard cells', so a turned macro cannot be
+       built, and its abstract passes DRC and LVS without showing it. Turned,
+       the 64x64's M4 pins also lay along M4 and collided.
+     - Every SRAM stands upright (R0, R180, MX or MY) from the kit's own
+       views, in its lane's band: the TX group west of the lane, mirrored, and
+       the RX group east of it, each pin edge facing the lane across 2.5 um.
+       New outline, lane pins, clock trees and grid.
+     - floorplan check (fails on a turned SRAM and on a copied or edited
+       view, self-test in CI); top routing and whole sign-off (planned)
+   * - S5
+     - serious
+     - While transmit is not locked the line carried precoded zero codewords,
+       which hold one PAM4 level. The far end's CDR sees no transitions and
+       loses its clock; a bench that drives clk_lrx itself cannot see it.
+     - PRBS31 filler enters the transmit gearbox whenever there is no locked
+       host stream, encoded and precoded like data, with no marker. The switch
+       cycles are specified and modelled.
+     - lane bench run ``test=filler`` (filler after each reset, during the
+       search, with ``tx_enable`` low and after a FIFO flush, against the
+       model, no level held over 16 symbols; a lane receiving it keeps no
+       lock and counts nothing); model self-test
+   * - F1
+     - serious
+     - With the SRAM clock driver on the common buffer ahead of the lane's own
+       tree, the SRAM pins arrive about 265 ps before the lane's registers,
+       beyond the 150 ps limit, and read data (218 ps access) fails hold.
+     - Each SRAM branch carries a delay chain, sized at SS in the flow from
+       the lane view's insertion delay for a 90 ps lead.
+     - offset table script; sign-off hold at SS and FF; flat timing (planned)
+   * - F2
+     - serious
+     - The kit's Liberty charges each register file 6.2 mW from its clock pins
+       whatever the workload, about 26 mA a group and rail in a 33 um square,
+       where the requirements assume 2.0 and 1.4 mW.
+     - M5 straps at 1 um over every SRAM, each stacked to every M8 strap of
+       its rail above it (over a hundred stacks a rail and group), under a
+       dense M8 and M9 mesh.
+     - own drop analysis at the floorplan; sign-off ir (planned)
+   * - F3
+     - serious
+     - The drop fell steadily from the north strip to lane 7, so the analysis
+       fed the die from one side whatever the bumps.
+     - Each bump is modelled by points on the crossings of its rail's M9 and
+       M8 straps under its pad; a point between crossings has no node to
+       feed. The map now repeats band by band.
+     - own drop analysis at the floorplan (every band's lane node within
+       1 mV of the others); sign-off ir (planned)
+   * - F4
+     - serious
+     - A reset of clk_htx alone, or an overflow, flushes the RX FIFO while the
+       block lock upstream stays locked, so a trim tied to the lock search
+       never runs and the fill can settle a word high.
+     - Both FIFOs trim their fill in a fixed window after every start,
+       whatever the lock state, with no extra register stage on the crossing.
+     - FIFO unit test ``fifo-unit``; lane bench run ``test=restarts``
+       (``rst_htx_n`` during a clk_htx step, ``rst_hrx_n`` during a clk_hrx
+       step, against 18 and 16 cycles)
+   * - F5
+     - minor
+     - A 30 um group left no room for pin escapes and clock drivers, and the
+       quoted lane was 52% utilized, not 54%.
+     - Groups of 32.58 um with a 2.5 um gap before each pin edge; the outline
+       is solved again from the netlist at the new freeze.
+     - floorplan check (utilization 54% at start, outline solved as placed)
+   * - F6
+     - minor
+     - The gearbox pulls a word on only 34 of 36 cycles, so a filler that
+       steps every cycle would skip bits and the model and RTL could differ.
+     - The generator advances 200 bits on each filler word pulled, in the RTL
+       and the model.
+     - lane bench run ``test=filler`` against the model's filler
