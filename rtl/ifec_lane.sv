@@ -148,6 +148,8 @@ module ifec_lane
   logic         fifo_read_started;
   logic         fifo_running;
   logic         fifo_read_take;
+  logic         fifo_read_idle;
+  logic         fifo_read_trim;
 
   tx_fifo u_tx_fifo (
     .clk_hrx          (clk_hrx),
@@ -158,6 +160,8 @@ module ifec_lane
     .clk_core         (clk_core),
     .core_reset       (core_reset),
     .read_take        (fifo_read_take),
+    .read_idle        (fifo_read_idle),
+    .read_trim        (fifo_read_trim),
     .read_word        (fifo_read_word),
     .read_started     (fifo_read_started),
     .running          (fifo_running),
@@ -174,6 +178,9 @@ module ifec_lane
   logic [199:0] interleaved_word;
   logic         interleaved_valid;
   logic         interleaved_restart;
+  logic [199:0] gearbox_word;
+  logic         gearbox_word_valid;
+  logic         gearbox_restart;
   logic [135:0] message0;
   logic [135:0] message1;
   logic         message0_valid;
@@ -193,7 +200,9 @@ module ifec_lane
     .fifo_read_word       (fifo_read_word),
     .fifo_read_started    (fifo_read_started),
     .fifo_running         (fifo_running),
+    .fifo_read_trim       (fifo_read_trim),
     .fifo_read_take       (fifo_read_take),
+    .fifo_read_idle       (fifo_read_idle),
     .lock_word            (lock_word),
     .lock_word_valid      (lock_word_valid),
     .lock_word_valid_next (lock_word_valid_next),
@@ -234,13 +243,26 @@ module ifec_lane
     .interleaved_restart  (interleaved_restart)
   );
 
+  tx_filler u_tx_filler (
+    .clk                 (clk_core),
+    .reset               (core_reset),
+    .scan_en             (scan_en),
+    .tx_lock             (tx_lock),
+    .interleaved_word    (interleaved_word),
+    .interleaved_valid   (interleaved_valid),
+    .interleaved_restart (interleaved_restart),
+    .word                (gearbox_word),
+    .word_valid          (gearbox_word_valid),
+    .restart             (gearbox_restart)
+  );
+
   tx_gearbox u_tx_gearbox (
     .clk             (clk_core),
     .reset           (core_reset),
     .scan_en         (scan_en),
-    .word            (interleaved_word),
-    .word_valid      (interleaved_valid),
-    .restart         (interleaved_restart),
+    .word            (gearbox_word),
+    .word_valid      (gearbox_word_valid),
+    .restart         (gearbox_restart),
     .message0        (message0),
     .message1        (message1),
     .message0_valid  (message0_valid),

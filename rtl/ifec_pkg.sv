@@ -38,6 +38,17 @@ package ifec_pkg;
   localparam int FIFO_START_FILL = 3;
   localparam int FIFO_FLUSH_CYCLES = 16;
 
+  // fill trim after a FIFO start: window in idle slots, fill threshold in words
+  localparam int TX_TRIM_SLOTS = 48;
+  localparam int TX_TRIM_FILL = 3;
+  localparam int RX_TRIM_SLOTS = 48;
+  localparam int RX_TRIM_FILL = 8;
+
+  // line filler, PRBS31 x^31 + x^28 + 1, and the word the line gearbox sends while it runs short
+  localparam int FILLER_TAP_LONG = 31;
+  localparam int FILLER_TAP_SHORT = 28;
+  localparam logic [199:0] IDLE_LINE_WORD = {100{2'b10}};
+
   // scan
   localparam int LANE_SCAN_CHAINS = 24;
   localparam int TOP_SCAN_CHAINS = 3;

@@ -2,7 +2,10 @@
 // SRAM read data is captured straight into one of twelve entries, and the read side
 // loads the head entry into the host TX port register on every cycle once started.
 // Pointers, ready flags and the flush on an error or a reset of either side work as
-// in the TX FIFO.
+// in the TX FIFO. The reader cannot go faster than every cycle, so the write side trims
+// the fill instead: once it sees the reader running after a flush, it drops the word after
+// each of its first RX_TRIM_SLOTS idle cycles when its fill has stayed above RX_TRIM_FILL
+// since the idle cycle before.
 module rx_fifo
   import ifec_pkg::*;
 (
@@ -52,6 +55,12 @@ module rx_fifo
   logic                    overflow;
   logic [4:0]              write_count_next;
   logic                    write_pointer_clock;
+  logic [4:0]              write_fill;
+  logic                    reader_seen;
+  logic [5:0]              trim_slots;
+  logic                    trim_armed;
+  logic                    fill_low;
+  logic                    fill_dipped;
 
   // read side: pointer, ready flag, synchronizers
   logic                    read_ready;
@@ -111,7 +120,8 @@ module rx_fifo
   // write decisions
   assign write_running = write_ready & read_ready_seen;
   assign full = (read_gray_seen == full_gray);
-  assign write_attempt = write_enable & write_running & ~lrx_reset;
+  assign write_fill = pointer_distance(write_count, fifo_count(read_gray_seen));
+  assign write_attempt = write_enable & write_running & ~lrx_reset & ~trim_armed;
   assign write_accept = write_attempt & ~full;
   assign overflow = write_attempt & full;
   assign write_count_next = (write_count == LAST_COUNT) ? 5'd0 : write_count + 5'd1;
@@ -130,6 +140,38 @@ module rx_fifo
       write_flush_count <= write_flush_count - 5'd1;
     end else begin
       write_ready <= 1'b1;
+    end
+  end
+
+  // Fill trim. The window opens once the read pointer is seen to move, so the fill that
+  // builds up before the reader starts is never trimmed. As on TX, only a fill that has
+  // stayed above the threshold since the last cycle without a word arms a drop.
+  assign fill_low = write_fill <= 5'(RX_TRIM_FILL);
+
+  always_ff @(posedge clk_lrx) begin
+    if (!write_running) begin
+      reader_seen <= 1'b0;
+    end else if (read_gray_seen != ZERO_GRAY) begin
+      reader_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_lrx) begin
+    if (!reader_seen) begin
+      trim_slots <= 6'(RX_TRIM_SLOTS);
+      fill_dipped <= 1'b1;
+      trim_armed <= 1'b0;
+    end else if (!write_enable) begin
+      if (trim_slots != 6'd0) begin
+        trim_slots <= trim_slots - 6'd1;
+      end
+      fill_dipped <= fill_low;
+      trim_armed <= (trim_slots != 6'd0) && !fill_dipped;
+    end else begin
+      if (fill_low) begin
+        fill_dipped <= 1'b1;
+      end
+      trim_armed <= 1'b0;
     end
   end
 

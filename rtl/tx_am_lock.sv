@@ -1,9 +1,10 @@
 // Read stage of the TX FIFO and transmit marker lock.
-// The FIFO is read on 17 of every 18 cycles, and each take shifts the new raw word together
-// with the previous one by the current symbol offset into an aligned word. The next cycle
-// compares that word with the marker and runs search, confirm and lock, slipping the offset
-// by one symbol after a marker period without a match. Words leave zeroed and not valid
-// unless the lock holds, and the first valid word is the marker whose match gave lock.
+// The FIFO is read on 17 of every 18 cycles, and in the idle one as well when the FIFO asks
+// for a trim. Each take shifts the new raw word together with the previous one by the
+// current symbol offset into an aligned word. The next cycle compares that word with the
+// marker and runs search, confirm and lock, slipping the offset by one symbol after a marker
+// period without a match. Words leave zeroed and not valid unless the lock holds, and the
+// first valid word is the marker whose match gave lock.
 module tx_am_lock
   import ifec_pkg::*;
 (
@@ -15,7 +16,9 @@ module tx_am_lock
   input  logic [WORD_BITS-1:0] fifo_read_word,
   input  logic                 fifo_read_started,
   input  logic                 fifo_running,
+  input  logic                 fifo_read_trim,
   output logic                 fifo_read_take,
+  output logic                 fifo_read_idle,
 
   output logic [WORD_BITS-1:0] lock_word,
   output logic                 lock_word_valid,
@@ -76,15 +79,18 @@ module tx_am_lock
   logic       frame_start;
 
   // read schedule
-  assign fifo_read_take = fifo_read_started && (period_position != 5'(IDLE_POSITION));
+  assign fifo_read_idle = fifo_read_started && (period_position == 5'(IDLE_POSITION));
+  assign fifo_read_take = fifo_read_started && ((period_position != 5'(IDLE_POSITION)) || fifo_read_trim);
 
   // The marker has already been taken when its match is seen, so the period restarts from
-  // it: word 1 is taken next cycle unless this cycle is the idle one.
+  // it: word 1 is taken in this cycle unless it is idle. Trim takes shift the words against
+  // the schedule, so every match in search and confirm realigns, which without a trim changes
+  // nothing after the first.
   always_comb begin
     if (!fifo_read_started) begin
       period_position_next = '0;
     end else if (realign) begin
-      period_position_next = (period_position == 5'(IDLE_POSITION)) ? 5'd1 : 5'd2;
+      period_position_next = fifo_read_take ? 5'd2 : 5'd1;
     end else if (period_position == 5'(IDLE_POSITION)) begin
       period_position_next = '0;
     end else begin
@@ -207,6 +213,7 @@ module tx_am_lock
         end
         CONFIRM: begin
           if (at_marker && marker_match) begin
+            realign = 1'b1;
             if (good_markers == 2'(LOCK_GOOD_MARKERS - 1)) begin
               lock_state_next = LOCKED;
               bad_markers_next = '0;

@@ -2,7 +2,10 @@
 // are the host RX port registers, and the core side reads the head entry through
 // a one-hot mux. Both pointers run through 24 Gray states and cross in two-flop
 // synchronizers, and an error or a reset on either side flushes both through the
-// ready flags, after which the reader waits for FIFO_START_FILL words again.
+// ready flags, after which the reader waits for FIFO_START_FILL words again. For the
+// first TX_TRIM_SLOTS idle cycles of the read schedule after a start, the reader asks
+// for an extra word in an idle cycle when its fill has stayed above TX_TRIM_FILL since
+// the idle cycle before.
 module tx_fifo
   import ifec_pkg::*;
 (
@@ -15,6 +18,8 @@ module tx_fifo
   input  logic                 clk_core,
   input  logic                 core_reset,
   input  logic                 read_take,
+  input  logic                 read_idle,
+  output logic                 read_trim,
   output logic [WORD_BITS-1:0] read_word,
   output logic                 read_started,
   output logic                 running,
@@ -72,6 +77,9 @@ module tx_fifo
   logic                    underflow;
   logic [4:0]              read_count_next;
   logic                    read_pointer_clock;
+  logic [5:0]              trim_slots;
+  logic                    fill_low;
+  logic                    fill_dipped;
 
   // crossings
   ifec_sync #(
@@ -213,6 +221,26 @@ module tx_fifo
       read_primed <= 1'b0;
     end else if (read_fill >= 5'(FIFO_START_FILL)) begin
       read_primed <= 1'b1;
+    end
+  end
+
+  // Fill trim. The fill swings by a word or two over the read schedule, so the reader looks
+  // at its lowest point: a word is taken in the idle cycle only when the fill has stayed above
+  // the threshold since the last idle cycle. The first period after a start is not judged.
+  assign fill_low = read_fill <= 5'(TX_TRIM_FILL);
+  assign read_trim = (trim_slots != 6'd0) && !fill_dipped;
+
+  always_ff @(posedge clk_core) begin
+    if (!read_started) begin
+      trim_slots <= 6'(TX_TRIM_SLOTS);
+      fill_dipped <= 1'b1;
+    end else if (read_idle) begin
+      if (trim_slots != 6'd0) begin
+        trim_slots <= trim_slots - 6'd1;
+      end
+      fill_dipped <= fill_low;
+    end else if (fill_low) begin
+      fill_dipped <= 1'b1;
     end
   end
 

@@ -2,8 +2,9 @@
 // Buffered bits wait at the bottom of the held register, the new codewords are shifted up
 // past them, and a line word leaves whenever 200 bits are present. Twenty-five codewords
 // arrive in every 18 cycles, and after the first line word of a stream the buffer never
-// runs dry, holding at most 400 bits. A restart empties the buffer, so every stream begins
-// with codeword 0 at bit 0 of a line word.
+// runs dry, holding at most 400 bits. A restart empties the buffer and sends nothing, so
+// every stream begins with codeword 0 at bit 0 of a line word. A cycle without a full line
+// word sends the idle word, which the precoder turns into transitions.
 module tx_line_gearbox
   import ifec_pkg::*;
 (
@@ -52,7 +53,9 @@ module tx_line_gearbox
     end
   end
 
-  assign emit = available >= 7'(WORD_BYTES);
+  // A restart cycle emits nothing, so the old stream's last line word leaves at the same cycle
+  // after every switch, whatever its fill was.
+  assign emit = (available >= 7'(WORD_BYTES)) && !restart;
 
   always_comb begin
     if (restart) begin
@@ -123,7 +126,7 @@ module tx_line_gearbox
 
   // line word
   always_ff @(posedge clk) begin
-    line_word <= emit ? combined[WORD_BITS-1:0] : '0;
+    line_word <= emit ? combined[WORD_BITS-1:0] : IDLE_LINE_WORD;
   end
 
   // Simulation checks only. They wait for the first reset, since the fill holds any
