@@ -374,7 +374,8 @@ the values 4 to 27: it steps one bit at a time, also from 27 back to 4.
 * TX FIFO: the entries are the host RX port registers, written on ``clk_hrx``
   when ``hrx_valid`` is high. The read side on clk_core takes a word on 17 of
   every 18 cycles, so that each stage pulls from the one before and the line
-  carries one word every cycle.
+  carries one word every cycle. Only a fill trim takes a word in the idle
+  cycle as well.
 * RX FIFO: the deinterleaver's read data is written straight into the entries
   on clk_lrx, on 17 of every 18 cycles while receive is locked. The read side
   on clk_htx reads on every cycle once started, and its read register is the
@@ -424,6 +425,15 @@ therefore trims its fill in a fixed window after every start, whatever the
 lock state. A flush has already broken the stream, so a word dropped in the
 window costs nothing.
 
+The fill swings by a word or two over the 18-cycle schedule, so the trim judges
+its lowest point. A period runs from one idle cycle up to the cycle before the
+next, where an idle cycle is the read schedule's idle cycle on TX and a cycle
+without an arriving word on RX. A trim acts at the end of a period in which the
+fill stayed above the threshold in every cycle. The thresholds come from the
+sweep of runs/v1, in which the lowest fill of a period after a start with
+locked clocks was at most 3 words on TX, apart from the first periods of a few
+starts, and at most 8 words on RX.
+
 .. list-table::
    :header-rows: 1
 
@@ -433,40 +443,41 @@ window costs nothing.
    * - Side that trims
      - read side (clk_core)
      - write side (clk_lrx)
-   * - Window opens
-     - when the read side starts (the start fill is reached)
-     - when the write side first sees the read pointer leave its zero state
-   * - Window length
-     - the first ``TX_TRIM_SLOTS = 48`` idle cycles of the read schedule
-     - the first ``RX_TRIM_SLOTS = 48`` cycles without an arriving word
-   * - Fill measure
+   * - Fill
      - synchronized write count less read count, as for the start fill
      - write count less synchronized read count
+   * - Window
+     - the first ``TX_TRIM_SLOTS = 48`` idle cycles after the read side
+       starts
+     - the first ``RX_TRIM_SLOTS = 48`` idle cycles from the cycle after the
+       write side first sees the read pointer away from its zero state
    * - Threshold
-     - ``TX_TRIM_FILL = 4`` words
-     - ``RX_TRIM_FILL = 6`` words
-   * - Action
-     - in the idle cycle, the reader takes one extra word
-     - the next arriving word is not written
+     - ``TX_TRIM_FILL = 3`` words
+     - ``RX_TRIM_FILL = 8`` words
+   * - Trim at an idle cycle of the window
+     - the reader takes one extra word in that idle cycle
+     - the word that arrives in the next cycle is not written
 
-On TX the fill is registered in every cycle, and the reader takes the extra
-word in an idle cycle of the window when the fill of the cycle before was
-above ``TX_TRIM_FILL``. No word is lost: the transmit lock compares the extra
-word like any other and counts its marker period in words, so only the time at
-which the words arrive changes. The window closes after at most 864 cycles,
+The first idle cycle of a window only begins the first period, so a window
+holds at most 47 trims, one a period.
+
+On TX no word is lost. The transmit lock compares the extra word like any other
+and counts its marker period in words, so only the time at which the words
+arrive changes. The window closes after at most 48 periods (about 870 cycles),
 before the 1,089 words that a lock needs after a start, so the valid stream
-never meets an extra word.
+never meets an extra word. A start with locked clocks is seldom trimmed, and
+then by one word (9 of 432 starts in runs/v1), which leaves its fill within the
+range of the other starts.
 
-On RX the reader already reads on every clk_htx cycle, at exactly the rate of
+On RX the reader already reads on every clk_htx cycle at exactly the rate of
 the writes, and a Gray pointer may never step two states in one cycle, so only
-the write side can trim. In each cycle of the window without an arriving word,
-the write side registers whether its fill is above ``RX_TRIM_FILL``, and if so
-it drops the next word that arrives: the word is not written and the pointer
-does not move. The host therefore sees, after each flush, up to 48 single
-words missing from the stream it would otherwise receive, all within about 900
-clk_lrx cycles of the start. A window opens only once the read pointer has
-moved, so a start itself is never trimmed, and a reset of clk_htx alone, which
-leaves the receive lock running, is trimmed like any other flush.
+the write side can trim. A dropped word is not written and the write pointer
+does not move. The host therefore sees, after each flush, at most 47 single
+words missing from the stream, all within about 900 clk_lrx cycles of the
+start. The window waits for the read pointer to move, so the fill that builds
+up before the reader starts is never trimmed, and no RX start with locked
+clocks was trimmed in runs/v1. A reset of clk_htx alone, which leaves the
+receive lock running, is trimmed like any other flush.
 
 Resets
 ------
@@ -546,9 +557,13 @@ The transmit latency depends on the phase at which the TX FIFO starts. A
 sweep of every clk_hrx phase against clk_core and every marker position in the
 read schedule, with 0 to 700 ps on each pointer bit, gave 11.7 to 15.1 cycles
 from the start with the clocks frequency-locked. Without a trim, a FIFO that
-restarted during a clock step kept the fill that the step left, up to 18.7
-cycles on transmit. The fill trim after every start removes those words, so the
-limits hold after every start, with the clocks locked or stepping.
+restarted during a clock step kept the fill that the step left, and the latency
+stayed above the limit (up to 18.7 cycles on transmit, and 18.6 on receive
+after a reset of clk_htx alone). The fill trim after every start removes those
+words. A sweep of the lane with its line looped back (runs/v1) measured at most
+15.1 cycles on transmit and 16.9 on receive after restarts during clock steps,
+against 14.5 and 15.9 after starts with locked clocks, so the limits hold after
+every start.
 
 Throughput is the fewest words carried per 1,000 cycles of a port's own clock,
 over every lane and data port, after lock. With the clocks frequency-locked it
