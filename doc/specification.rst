@@ -270,8 +270,8 @@ for as long as the stream lasts. The old stream's line words run up to cycle
 has all its 100 symbols at Gray level 1 (bits ``2i`` clear and ``2i+1`` set,
 ``0xaaaa...aaaa``), and the line gearbox sends one in every cycle in which it
 holds fewer than 200 bits of the current stream, which after a switch happens
-only in those two cycles. Through the precoder an idle word alternates between two adjacent
-levels, so it keeps transitions on the line too.
+only in those two cycles. Through the precoder an idle word alternates between
+two adjacent levels, so it keeps transitions on the line too.
 
 ``ltx_data`` is zero while the core is in reset and in the first cycle ``r``
 after it, as the precoder's reset value. Cycles ``r + 1`` to ``r + 5`` then
