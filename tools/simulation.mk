@@ -21,7 +21,7 @@ fourstate:
 	rm -f $(FOURSTATE_LOG) $(FOURSTATE_STATUS)
 	printf '%s\n' $(FOURSTATE_FILES) > $(FOURSTATE_DIR)/files.f
 	timeout 120 $(POPPY) sim -f $(FOURSTATE_DIR)/files.f --top ifec_lane_tb --timescale 1ns/1ps --seed 1 \
-		--threads $(FOURSTATE_THREADS) --status $(FOURSTATE_STATUS) --status-ended \
+		--threads $(FOURSTATE_THREADS) --build-threads $(FOURSTATE_THREADS) --status $(FOURSTATE_STATUS) --status-ended \
 		+test=resets +period_ns=0.8889 > $(FOURSTATE_LOG) 2>&1 \
 		|| { status=$$?; tail -n 20 $(FOURSTATE_LOG); echo "fourstate: simulator exit status $$status"; exit 1; }
 	! grep -E 'BENCH FAIL|ERROR|FATAL|[Aa]ssertion' $(FOURSTATE_LOG)
@@ -48,7 +48,7 @@ fourstate-top:
 	rm -f $(FOURSTATE_TOP_LOG) $(FOURSTATE_TOP_STATUS)
 	printf '%s\n' $(FOURSTATE_TOP_FILES) > $(FOURSTATE_TOP_DIR)/files.f
 	timeout 300 $(POPPY) sim -f $(FOURSTATE_TOP_DIR)/files.f --top ifec_top_tb --timescale 1ns/1ps --seed 1 \
-		--threads $(SIM_THREADS) --status $(FOURSTATE_TOP_STATUS) --status-ended \
+		--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --status $(FOURSTATE_TOP_STATUS) --status-ended \
 		+test=scenarios +period_ns=0.8889 > $(FOURSTATE_TOP_LOG) 2>&1 \
 		|| { status=$$?; grep -m 5 'BENCH FAIL' $(FOURSTATE_TOP_LOG); tail -n 5 $(FOURSTATE_TOP_LOG); \
 		     echo "fourstate-top: simulator exit status $$status"; exit 1; }
@@ -74,7 +74,7 @@ bench-figures:
 	done
 	printf '%s\n' $(BENCH_FIGURES_FILES) > $(BENCH_FIGURES_DIR)/files.f
 	timeout 300 $(POPPY) sim -f $(BENCH_FIGURES_DIR)/files.f --top ifec_top_tb --timescale 1ns/1ps --seed 1 \
-		--threads $(SIM_THREADS) +test=workload +period_ns=0.8889 > $(BENCH_FIGURES_DIR)/workload.log 2>&1 \
+		--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +test=workload +period_ns=0.8889 > $(BENCH_FIGURES_DIR)/workload.log 2>&1 \
 		|| { status=$$?; tail -n 5 $(BENCH_FIGURES_DIR)/workload.log; echo "bench-figures: simulator exit status $$status"; exit 1; }
 	$(BENCH_FIGURES) --log $(BENCH_FIGURES_DIR)/workload.log --csv $(BENCH_FIGURES_DIR)/bench_figures.csv
 
@@ -84,7 +84,7 @@ bench-figures:
 # passes only when the simulation fails that chain.
 FLOW_HOME ?= /opt/orfs/flow
 SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_SIMULATOR = $(POPPY) sim -f {files} --top {top} -nospecify --threads $(SIM_THREADS) --timescale 1ns/1ps
+SCAN_SIMULATOR = $(POPPY) sim -f {files} --top {top} -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
 SCAN_SHIFT_DIR ?= build/scan_shift
 SCAN_TIMEOUT ?= 900
 SCAN_LANE_NETLIST ?= build/lane/pnr/results/asap7/ifec_lane/base/6_final.v
@@ -129,7 +129,7 @@ fifo-unit:
 	rm -f $(FIFO_UNIT_LOG) $(FIFO_UNIT_STATUS)
 	printf '%s\n' $(FIFO_UNIT_FILES) > $(FIFO_UNIT_DIR)/files.f
 	timeout 120 $(POPPY) sim -f $(FIFO_UNIT_DIR)/files.f --top fifo_unit_tb --timescale 1ns/1ps --seed 1 \
-		--threads $(SIM_THREADS) --status $(FIFO_UNIT_STATUS) --status-ended > $(FIFO_UNIT_LOG) 2>&1 \
+		--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --status $(FIFO_UNIT_STATUS) --status-ended > $(FIFO_UNIT_LOG) 2>&1 \
 		|| { status=$$?; grep -m 10 'BENCH FAIL' $(FIFO_UNIT_LOG); tail -n 5 $(FIFO_UNIT_LOG); \
 		     echo "fifo-unit: simulator exit status $$status"; exit 1; }
 	! grep -E 'BENCH FAIL|ERROR|FATAL|[Aa]ssertion' $(FIFO_UNIT_LOG)
