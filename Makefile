@@ -66,12 +66,20 @@ top-early:
 
 early: lane-early top-early
 
-# what CI runs, in order; every step must pass
-CI_STEPS = model fourstate fourstate-top bench-figures signoff-lock lane-function top-function lane-synth lane-gpl-ci lane-gpl-equivalence \
-	top-synth lane-early top-early
+# What CI runs; every step must pass. Steps run side by side within CI_THREADS, each with its
+# count from CI_STEP_THREADS (synthesis and equivalence keep their own 4). The top's function
+# checks start first with most threads, since their mutants take longest.
+CI_STEPS = top-function model fourstate fourstate-top bench-figures signoff-lock lane-synth lane-gpl-ci \
+	lane-gpl-equivalence lane-early top-synth top-early lane-function
+CI_THREADS ?= 15
+CI_STEP_THREADS = top-function:11 lane-function:4 fourstate:2 fourstate-top:2 bench-figures:2 \
+	lane-synth:4 lane-gpl-ci:4 lane-gpl-equivalence:4 lane-early:4 top-synth:4 top-early:4
+
+# steps that start once the named ones have passed
+CI_NEEDS = lane-gpl-ci:lane-synth lane-gpl-equivalence:lane-gpl-ci lane-early:lane-gpl-ci top-early:top-synth
 
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	scripts/run_steps.sh -j $(CI_THREADS) --threads '$(CI_STEP_THREADS)' --needs '$(CI_NEEDS)' $(CI_STEPS)
 
 # Whole sign-off of both levels, outside CI. The build stops at its first failure,
 # then every check runs and the run ends with the list of those that failed.
