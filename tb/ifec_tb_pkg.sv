@@ -281,7 +281,6 @@ package ifec_tb_pkg;
   logic [30:0] filler_state = '1;
 
   function automatic logic [199:0] filler_word(input int index);
-    /*verilator no_inline_task*/
     logic [199:0] word;
     logic feedback;
     while (filler_words.size() <= index) begin
@@ -297,7 +296,6 @@ package ifec_tb_pkg;
 
   // line word j of a filler segment: its words cut into messages, encoded and cut into line words
   function automatic logic [199:0] filler_line(input int index);
-    /*verilator no_inline_task*/
     longint first_bit;
     logic [399:0] pair;
     logic [431:0] bits;
