@@ -667,6 +667,7 @@ module fifo_unit_tb;
     tx_clock_step(1'b0, 0, "clk_core 3% fast (TX underflow)");
     tx_gap("eight host words missing (TX underflow)");
     rx_clock_step(1'b1, 0, "clk_lrx 3% fast (RX overflow)");
+    rx_clock_step(1'b1, 120, "clk_lrx 3% fast for 120 cycles after the overflow");
     rx_clock_step(1'b0, 0, "clk_htx 3% fast (RX underflow)");
     rx_clock_step(1'b0, 400, "clk_htx 3% fast for 400 cycles after the underflow");
     single_reset(0, 0.0, "rst_hrx_n alone");
