@@ -102,7 +102,7 @@ load_ff = 10
 [[extra_bench]]
 top = "ifec_lane_tb"
 files = ["sim/fakeregfile_64x64.sv", "sim/fakeregfile_128x64.sv", "tb/ifec_tb_checker_pkg.sv", "tb/ifec_tb_pkg.sv", "tb/ifec_tb_lane.sv", "tb/ifec_lane_tb.sv"]
-plusargs = ["+test=offsets", "+test=resets"]
+plusargs = ["+test=offsets", "+test=resets", "+test=filler", "+test=restarts"]
 
 # Unreached defaults of the lock state machines: three of the four state codes are used, and only
 # a power-up before the first reset holds the fourth.
