@@ -613,86 +613,126 @@ Floorplan
 ---------
 
 The die is a rectangle 1.4 times taller than wide. The eight lanes are stacked
-north to south in lane order, lane 0 at the north, all in R0. Each spans the
-die's width less a 5 um column on each side for the top's port buffers, and
-has a 12 um channel directly north of it for its six SRAMs. A 10 um strip under
-the north edge holds the register file, the clk_core and clk_cfg pins, the
-AXI4-Lite and the scan ports.
+north to south in lane order, lane 0 at the north, all in R0, each in a band of
+its own. A band holds, from west to east, a 5 um column for the top's port
+buffers, the lane's three TX SRAMs, the lane, its three RX SRAMs and another
+5 um column. Channels of about 4 um between the bands hold the top's status
+synchronizers, repeaters and clock buffers, and a 10 um strip under the north
+edge holds the register file, the clk_core and clk_cfg pins, the AXI4-Lite and
+the scan ports.
+
+Every SRAM stands upright, in R0, R180, MX or MY, from the kit's own views. In
+a FinFET process a macro's gates must run the same way as the standard cells',
+so a macro turned by 90 degrees cannot be built, and its abstract would not
+show it. An upright register file is 8.36 um wide and 28.0 or 33.6 um tall, with
+every signal pin on M4 along its west edge and its supplies on M4 bars across
+it. The west group (tx_mem126, tx_mem84, tx_mem42 from the die's edge) is
+mirrored, MY, and the east group (rx_mem42, rx_mem84, rx_mem126 from the lane)
+stays R0, so every pin edge faces the lane, with a gap of 2.5 um before each
+pin edge for the pin escapes. A group is therefore 3 x (8.36 + 2.5) =
+32.58 um wide. The SRAMs' south edges are level with the lane's, and the strip
+of the band north of them, about 15 um, carries the host and line wires across
+the group and holds the common clock buffers and the SRAM clock branches. The
+RX deinterleaver sits at the lane's east end, next to its SRAMs, and its
+output crosses the lane to the RX FIFO's read side over the FIFO's entry-to-read
+path, which costs no cycle.
 
 The outline follows from the lane's synthesized cell area ``A`` at the
-starting utilization of 54%. With a lane ``w`` wide and ``h`` tall, ``w h = A /
-0.54``, and the die is ``w + 10`` wide and ``8 h + 8 x 12 + 10`` tall, so
-``1.4 (w + 10) = 8 h + 106``. For the first placed netlist, ``A`` = 5,992 um2
-gives a core of 289.4 x 38.3 um, a lane of 290.5 x 39.4 um with its margins and
-a die of 300.5 x 421.4 um (126,600 um2). The top's own placement rounds the
-channels to the row grid, 11.84 um, which gives 300.0 x 420.1 um.
+starting utilization of 54%. The core sits a margin of 0.54 um inside the lane.
+With a lane ``w`` wide and ``h`` tall, a group ``g`` = 32.58 um, columns of
+5 um and channels ``c`` of 4 um, the die is ``w + 2 (5 + g)`` wide and
+``8 h + 7 c + 10`` tall, and the aspect gives
 
-Each channel holds one run of SRAMs from its west end, turned R90 so that their
-pins face south onto the lane, about 2 um above it: the TX SRAMs (28.0, 33.6
-and 33.6 um along the channel) next to the TX FIFO, then the RX SRAMs, 196 um
-in all with 1 um gaps. At least 40 um stay free at the east end of every
-channel for the top's repeaters, the status synchronizers of the lane below and
-clock buffers. The lane is therefore never narrower than about 240 um.
+``1.4 (w + 75.16) = 8 h + 38``, so ``h = 0.175 w + 8.40``,
 
-The lane's pins are on M4 and M6 on the west edge (host RX and TX, 406 pins,
-29% of the tracks) and the east edge (line TX and RX, 501 pins, 36%), and on
-M5 on the north edge, each SRAM's pins under the SRAM (768 pins, 13%).
+while ``(w - 1.08) (h - 1.08) = A / 0.54``. For the netlist of the RTL freeze,
+``A`` = 6,134 um2, which gives a core of 233.8 x 48.6 um on whole rows and
+sites, a lane of 234.8 x 49.7 um and a die of DIE_W x DIE_H um
+(DIE_6,134 um2). The top places the lanes on a pitch that keeps their pins on
+the top's M4 and M6 tracks, so the channels come out at 4.08 um, and the built die is 310.0 x 436.0 um (135,166 um2).
+
+The lane's pins are on the west edge (the TX SRAM ports, clk_core and the host
+ports, 754 pins, 42% of the M4 and M6 tracks) and the east edge (the RX SRAM
+ports, clk_lrx and the line ports, 848 pins, 47%), and on M5 in the east third
+of the north edge (enables, status and scan). The nearest SRAM's ports sit on
+M4 level with its pins, 2.5 um away; the two farther SRAMs' wires cross the
+nearer ones on M6, so their ports take the M6 track nearest their pin. The host
+and line ports share the remaining tracks, M6 over the whole height and M4 only
+north of the SRAMs. The top's ports on the die's west and east edges face their
+lane pins on the same layer and track, so each runs straight across its column
+and group.
 
 Clock trees
 -----------
 
 clk_core enters at the west end of the north edge, where a port buffer drives
 a balanced two-level tree down the west column to one common buffer in each
-channel, next to the TX SRAMs. That buffer drives the lane's clk_core pin and
-one driver for each TX SRAM's clock pins. clk_lrx of lane i enters on the east
-at lane i, and its port buffer in the east column drives one common buffer just
-east of the lane's RX SRAMs, which drives the lane's clk_lrx pin and one driver
-for each RX SRAM. Each SRAM offset is then a designed difference between
-branches from one point. clk_cfg enters at the east end of the north edge and
-runs on a trunk down the east column to the status synchronizers of each
-channel, and the tree builder balances the register file against it. The host
-clocks go straight into their lane.
+band, in the rows just north of the TX SRAMs beside the lane's west edge. That
+buffer drives the lane's clk_core pin and the three TX SRAM branches. clk_lrx
+of lane i enters on the east edge level with the lane's clk_lrx pin, and its
+port buffer in the east column drives one common buffer north of the RX SRAMs
+beside the lane's east edge, which drives the lane's clk_lrx pin and the three
+RX SRAM branches. No SRAM clock crosses the die, and each SRAM offset is a
+designed difference between two branches from one point. clk_cfg enters at the
+east end of the north edge and runs on a trunk down the east column to the
+status synchronizers of each channel, and the tree builder balances the
+register file against it. The host clocks go straight into their lane.
 
-We first planned the clk_core pin in the middle of the north edge with a spine
-to the die's centre. Rows for clock buffers exist only in the north strip and
-the side columns, and from the middle the common buffers came 297 ps after the
-pin, over the top's share. From the west end they come 200 to 204 ps after it
-at SS. The lane adds 165 ps to its registers, within its 300 ps share.
-
-The SRAM clock pins are deliberately early against the lane's flops, so that
-the wide write buses keep hold margin at FF without hold buffers while the read
-path keeps setup margin at SS. The lane's constraints budget the SRAM pins for
-60 to 150 ps of lead. A single driver for all six SRAMs of a channel spread
-their arrivals by 120 ps, so each SRAM has a driver of its own, and tx_mem42
-has a delay buffer in front of it. Each offset pin and its intended arrival is
-listed in constraints/ifec_top_offsets.csv, measured from the mean arrival at
-the registers of the lane that the SRAM serves. The intended leads at SS are
-76 to 107 ps on the TX SRAMs and 89 to 122 ps on the RX SRAMs.
+The lane's own tree lies between the common buffer and its registers, about
+180 to 230 ps at SS, so an SRAM driver hung straight on the common buffer would
+lead the lane's registers by some 265 ps, beyond the 150 ps limit, and the read
+data (218 ps of access) would fail hold. Each SRAM branch is therefore a chain
+of small buffers and one driver for the SRAM's two clock pins, in the rows just
+north of the SRAM at its pin edge. The flow sizes every chain at SS from the
+placed buffers and the lane view's insertion delay, so that the SRAM pins lead
+the mean arrival at the lane's registers by 90 ps, inside the 60 to 120 ps
+planned. The SRAM pins are deliberately early, so that the wide write buses
+keep hold margin at FF without hold buffers while the read path keeps setup
+margin at SS. Each offset pin and its intended arrival is listed in the offset
+table, measured from the mean arrival at the registers of the lane that the
+SRAM serves.
 
 Power grid
 ----------
 
 The lane has the kit's M1 and M2 rails and M5 and M6 straps, with its supply
-pins on M6. The top has M7 straps that join the lanes' M6 pins and the SRAMs'
-M4 pins, and an M8 and M9 mesh fed by VDD and VSS bumps in pairs on a 50 um
-grid. The static IR limit of 3% per rail is shared as 1% inside the lane and
-2% at the top, since their drops add.
+pins on M6. Supply enters the top at the bumps, VDD and VSS pairs on a 50 um
+grid, so that each rail has a bump every 50 um and each band draws its current
+straight down from the bumps above it. M9 and M8 form a dense mesh of 2 um
+straps, each rail every 5 um, and each 16 um bump pad lies over sixteen
+crossings of its rail's straps, which the drop analysis takes as its sources.
+M7 straps every 5.4 um over the lanes join the lanes' M6 pins to M8. Over each
+SRAM, M5 straps every 1 um cross its M4 supply bars, and each strap is stacked
+to every M8 strap of its rail above it. A group draws about 26 mA a rail at
+the register files' Liberty power (6.2 mW each from the clock pins alone,
+where the requirements assume 2.0 and 1.4 mW), and one stack of single cuts is
+about 46 ohm, so a group needs on the order of a hundred stacks a rail; it has
+over two hundred. The top's cells get the lane's rails and M5 straps, stacked
+to M8 in the same way. The top has no M6 straps, since the lanes' M6 pins meet
+the top's wires at the die edges and across the SRAM groups.
+
+The static IR limit of 3% per rail is shared as 1% inside the lane and 2% at
+the top, since their drops add. An own analysis of the floorplan, with the
+lanes at 27 mW and the register files at their Liberty power, read 1.65% on
+VDD and 1.37% on VSS (runs/f1). In the last layout before this grid the drop
+fell steadily from the north strip to lane 7: its bump points lay on the M9
+straps between M8 crossings, where the analysis has no node to feed.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 52235cb, the last commit that changed ``rtl/``.
-The first full pass through routing and sign-off of both levels called for one
-more change only, which guards the two gearbox assertions until the first
-reset and leaves the synthesized netlist unchanged. From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test, and is
-recorded in the run records with that reason.
+The RTL was first frozen at commit 52235cb. The revised plan then asked for two
+changes, the PRBS31 line filler and the fill trim after every FIFO start, whose
+reasons are recorded in runs/v1. The RTL is frozen again at commit df249a1,
+the last commit that changed ``rtl/``. From the freeze on, an RTL change needs
+a reason from a report, a review or a failing test, and is recorded in the run
+records with that reason.
 
 The outline is fixed with the RTL. The lane's synthesized cell area of
-5,992 um2 at the starting utilization of 54% gives a core of 289.4 x 38.3 um
-and a lane of 290.5 x 39.4 um, so the die is 300.5 x 421.4 um (126,600 um2) by
-the derivation under Floorplan. Rounded to the track and row grids, the built
-lane is 289.9 x 39.4 um and the built die 300.0 x 420.1 um (126,010 um2).
+6,134 um2 at the starting utilization of 54% gives a core of 233.8 x 48.6 um
+and a lane of 234.8 x 49.7 um, so the die is 310.0 x 435.4 um (135,000 um2) by
+the derivation under Floorplan. Placed on the track grid, the channels come out
+at 4.08 um and the built die at 310.0 x 436.0 um (135,166 um2).
 
 Interfaces
 ----------
