@@ -16,6 +16,7 @@
     "rtl/rx_predecoder.sv",
     "rtl/tx_am_lock.sv",
     "rtl/tx_fifo.sv",
+    "rtl/tx_filler.sv",
     "rtl/tx_gearbox.sv",
     "rtl/tx_interleaver.sv",
     "rtl/tx_line_gearbox.sv",
