@@ -21,28 +21,25 @@ source /opt/signoff/sdc.tcl
 # The registers behind the host and line ports sit inside the lanes, where the sign-off reference
 # (the mean clock arrival at the registers) cannot see them: the lane's view gives only its clock
 # pin. Each port is therefore timed against a virtual copy of its clock whose source latency is that
-# mean arrival, the top's tree to the lane pin plus the lane's own tree. Values in ps at FF and SS:
-# the top's part from the routed top, the lane's from its routed database.
-set ::lane_register_arrival {
-    clk_core {231 364}
-    clk_hrx  {101 182}
-    clk_lrx  {153 256}
-    clk_htx  {115 189}
-}
+# mean arrival, the top's tree to the lane pin plus the lane's own tree. The table of these arrivals
+# is measured on the routed lane and top by make lane-arrival, lane by lane, at FF and SS.
+source constraints/ifec_top_lane_arrival.sdc
 
 # A latency serves every corner of a session and is taken pessimistically at both ends of a path,
 # so a pair of FF and SS values would put the SS arrival into the FF hold checks. Sign-off times one
 # corner a session and takes that corner's value. The flow times both corners together and takes
-# the mean of the two, which moves each check by at most 70 ps, less than its margin here.
+# the mean of the two, which moves each check by half the spread between the corners, under 70 ps
+# here and less than its margin.
 set ::lane_register_clocks {}
-proc lane_register_clock { clock lane_clock } {
-    set name ${clock}_lane
+proc lane_register_clock { lane_clock lane } {
+    set name ${lane_clock}_lane$lane
     if {$name ni $::lane_register_clocks} {
         lappend ::lane_register_clocks $name
+        set clock [expr {$lane_clock eq "clk_core" ? $lane_clock : "$lane_clock$lane"}]
         create_clock -name $name -period [get_property [get_clocks $clock] period]
         set_clock_uncertainty -setup 27 [get_clocks $name]
         set_clock_uncertainty -hold 8 [get_clocks $name]
-        lassign [dict get $::lane_register_arrival $lane_clock] fast slow
+        lassign [dict get $::lane_register_arrival $lane $lane_clock] fast slow
         set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
         if {$role eq "fast"} {
             set latency $fast
@@ -58,19 +55,19 @@ proc lane_register_clock { clock lane_clock } {
 
 # host and line words, lane by lane
 foreach lane {0 1 2 3 4 5 6 7} {
-    set hrx_clock [lane_register_clock clk_hrx$lane clk_hrx]
+    set hrx_clock [lane_register_clock clk_hrx $lane]
     set_input_delay -clock $hrx_clock -max 380 [get_ports hrx${lane}_*]
     set_input_delay -clock $hrx_clock -min 0 [get_ports hrx${lane}_*]
 
-    set core_clock [lane_register_clock clk_core clk_core]
+    set core_clock [lane_register_clock clk_core $lane]
     set_output_delay -clock $core_clock -max 400 [get_ports ltx${lane}_*]
     set_output_delay -clock $core_clock -min 0 [get_ports ltx${lane}_*]
 
-    set lrx_clock [lane_register_clock clk_lrx$lane clk_lrx]
+    set lrx_clock [lane_register_clock clk_lrx $lane]
     set_input_delay -clock $lrx_clock -max 360 [get_ports lrx${lane}_*]
     set_input_delay -clock $lrx_clock -min 0 [get_ports lrx${lane}_*]
 
-    set htx_clock [lane_register_clock clk_htx$lane clk_htx]
+    set htx_clock [lane_register_clock clk_htx $lane]
     set_output_delay -clock $htx_clock -max 380 [get_ports htx${lane}_*]
     set_output_delay -clock $htx_clock -min 0 [get_ports htx${lane}_*]
 }
@@ -86,13 +83,13 @@ proc scan_chain_clock { chain } {
     set lane [expr {$chain / 24}]
     set index [expr {$chain % 24}]
     if {$index < 5} {
-        return [list -clock [lane_register_clock clk_hrx$lane clk_hrx]]
+        return [list -clock [lane_register_clock clk_hrx $lane]]
     } elseif {$index < 11} {
-        return [list -clock [lane_register_clock clk_core clk_core]]
+        return [list -clock [lane_register_clock clk_core $lane]]
     } elseif {$index < 23} {
-        return [list -clock [lane_register_clock clk_lrx$lane clk_lrx]]
+        return [list -clock [lane_register_clock clk_lrx $lane]]
     }
-    return [list -clock [lane_register_clock clk_htx$lane clk_htx]]
+    return [list -clock [lane_register_clock clk_htx $lane]]
 }
 
 # clk_cfg: AXI4-Lite
