@@ -14,9 +14,12 @@ foreach lane {0 1 2 3 4 5 6 7} {
 source constraints/ifec_top_shared.sdc
 
 # scan enable
-# scan_en stays free here, so the shift paths through the clock gates are timed and repaired. Most
-# of its loads are the lanes' clock gates and scan flops on clk_core.
-set scan_clock [scan_chain_clock 5]
+# scan_en stays free here, so the shift paths through the clock gates are timed and repaired. It is
+# timed from the mean arrival at the top's own scan flops and clock gates on clk_cfg, the only
+# registers it reaches at this level, because the lanes' timing views are functional and have no arc
+# from scan_en. On a lane's virtual clk_core copy, sign-off measured its budget against those
+# clk_cfg registers, and with it the budget of every other port on that copy.
+set scan_clock [at_mean_arrival clk_cfg]
 set_input_delay {*}$scan_clock -max 1000 [get_ports scan_en]
 set_input_delay {*}$scan_clock -min 0 [get_ports scan_en]
 
