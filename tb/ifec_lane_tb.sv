@@ -830,6 +830,12 @@ module ifec_lane_tb;
     check_gray_counts("after the filler on the receive side");
     pulse_core_reset();
     wait_settled(1'b1, 1'b1, 2500.0, "relock after rst_core_n");
+
+    // Four bad markers drop the lock, and the relock's confirm marker is bad. The first match
+    // lands on the last take before the idle slot (16 words past a period), so its realignment
+    // meets a cycle without a take.
+    model.tx_bad_confirm(16);
+    wait_settled(1'b1, 1'b0, 9000.0, "TX relock after a bad confirm marker");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -1588,6 +1588,21 @@ package ifec_tb_checker_pkg;
       bench_note($sformatf("%s TX: %0d bad markers from host word %0d", lane_text(), count, first));
     endfunction
 
+    // After four bad markers, the relock's first match is followed by a bad confirm marker: the
+    // search starts again at the same offset, finds the marker after it and locks two periods on.
+    function void tx_bad_confirm(input int next_marker_shift);
+      longint first;
+      longint match;
+      first = tx_next_marker(host_next + 40);
+      tx_bad_markers(4, next_marker_shift);
+      match = first + 3 * TX_MARKER_PERIOD + next_marker_shift;
+      tx_corrupted[tx_corrupted_count] = match + TX_MARKER_PERIOD;
+      tx_corrupted_count++;
+      aligned_cache_clear();
+      tx_expected_lock = match + 4 * TX_MARKER_PERIOD;
+      bench_note($sformatf("%s TX: confirm marker at host word %0d is bad", lane_text(), match + TX_MARKER_PERIOD));
+    endfunction
+
     // RX markers: the first bad one with some bits wrong (none: removed), the others removed; then
     // a good one with last_wrong_bits wrong
     function void rx_bad_markers(input int count, input int wrong_bits, input int last_wrong_bits,
