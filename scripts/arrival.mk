@@ -47,13 +47,13 @@ $(ARRIVAL_TABLE): $(ARRIVAL_DIR)/lane_FF.csv $(ARRIVAL_DIR)/lane_SS.csv
 
 lane-arrival: $(ARRIVAL_TABLE)
 
-# Each step must fail once on a bad input: a top SPEF cut after 1000 nets, a lane left out of a
-# session and an arrival at SS below the one at FF.
+# Each step must fail once on a bad input: a top SPEF cut after 1000 nets, a lane SDC that drives
+# its clock ports, a lane left out of a session and an arrival at SS below the one at FF.
 ARRIVAL_SELF_TEST_DIR ?= $(ARRIVAL_DIR)/self_test
 
 .PHONY: lane-arrival-self-test
 
-lane-arrival-self-test: $(ARRIVAL_DIR)/lane_FF.csv $(ARRIVAL_DIR)/lane_SS.csv
+lane-arrival-self-test: $(ARRIVAL_DIR)/top_SS.csv $(ARRIVAL_DIR)/lane_FF.csv $(ARRIVAL_DIR)/lane_SS.csv
 	rm -rf $(ARRIVAL_SELF_TEST_DIR)
 	mkdir -p $(ARRIVAL_SELF_TEST_DIR)
 
@@ -63,6 +63,12 @@ lane-arrival-self-test: $(ARRIVAL_DIR)/lane_FF.csv $(ARRIVAL_DIR)/lane_SS.csv
 	  ARRIVAL_LIBRARIES="$(call arrival_libraries,SS) $(call arrival_view,SS)")
 	grep -q "drives a load without parasitics" $(ARRIVAL_SELF_TEST_DIR)/top_SS.csv.log
 	@echo "self-test: the top session fails on a SPEF cut after 1000 nets"
+
+	! $(call arrival_session,lane,SS,$(ARRIVAL_SELF_TEST_DIR)/lane_SS.csv,ARRIVAL_NETLIST=$(ARRIVAL_LANE)/ifec_lane.v \
+	  ARRIVAL_SPEF=$(ARRIVAL_LANE)/ifec_lane.spef ARRIVAL_SDC=constraints/ifec_lane_func.sdc \
+	  ARRIVAL_LIBRARIES="$(call arrival_libraries,SS)" ARRIVAL_PINS=$(ARRIVAL_DIR)/top_SS.csv)
+	grep -q "drives the port clk_core, whose slew must come from the top" $(ARRIVAL_SELF_TEST_DIR)/lane_SS.csv.log
+	@echo "self-test: the lane session fails on an SDC that drives its clock ports"
 
 	grep -v ',u_lane3,' $(ARRIVAL_DIR)/lane_SS.csv > $(ARRIVAL_SELF_TEST_DIR)/lane_SS.csv
 	! $(ARRIVAL_PYTHON) scripts/lane_arrival_table.py --fast $(ARRIVAL_DIR)/lane_FF.csv \

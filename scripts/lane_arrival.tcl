@@ -129,6 +129,17 @@ if {$level eq "top"} {
 # The mean is sign-off's own, over the registers that its port budgets count from, and it is taken
 # once for every lane pin with the slew that the top gives that pin.
 if {$level eq "lane"} {
+    # A driving cell on a clock port would silently override the slew set below.
+    write_sdc -no_timestamp $copies/constraints.sdc
+    set source [open $copies/constraints.sdc]
+    set constraints [read $source]
+    close $source
+    foreach clock $lane_clocks {
+        if {[regexp "set_driving_cell\[^\n\]*get_ports \\{$clock\\}" $constraints]} {
+            error "$sdc drives the port $clock, whose slew must come from the top"
+        }
+    }
+
     set pins [open [input_file ARRIVAL_PINS]]
     set header [gets $pins]
     if {$header ne "corner,lane,clock,pin_ps,rise_min_slew_ps,rise_max_slew_ps,fall_min_slew_ps,fall_max_slew_ps"} {
