@@ -147,3 +147,23 @@ func unless noted; a dash means the stage did not produce the figure.
      - 0
      - 126,013 die, 1,792 of standard cells
      - `w3 <w3_top_whole_signoff.rst>`_
+   * - v1
+     - lane
+     - RTL after the freeze: PRBS31 line filler and FIFO fill trim; lane sweep and synthesis
+     - 0 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 6,134 (38,572 cells)
+     - `v1 <v1_filler_and_fifo_trim.rst>`_
+   * - f1
+     - top
+     - floorplan of upright SRAM groups; own drop analysis of six grid trials
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.65% VDD, 1.37% VSS (own analysis)
+     - `f1 <f1_top_grid_at_floorplan.rst>`_
