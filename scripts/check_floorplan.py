@@ -25,7 +25,6 @@ FREE_STRIP_UM = 10.0
 TRACK_SHARE_LIMIT = 0.5
 # The top's common clock buffer stands just north of each SRAM group.
 CLOCK_REACH_UM = 2.0
-SYNCHRONIZER_END_UM = 20.0
 LANE_CHAINS = 24
 TOP_CHAINS = 3
 FIRST_STAGE = re.compile(r"\.first_stage|_reset_sync\.stages\[0\]")
@@ -80,6 +79,7 @@ class Lef:
         self.direction = collections.defaultdict(dict)
         self.pin_centre = collections.defaultdict(dict)
         self.pin_layer = collections.defaultdict(dict)
+        self.pin_x = collections.defaultdict(dict)
         for path in paths:
             self.read(path)
 
@@ -99,6 +99,7 @@ class Lef:
                 if rect:
                     self.pin_layer[name][pin_name] = rect.group(1)
                     self.pin_centre[name][pin_name] = (float(rect.group(3)) + float(rect.group(5))) / 2
+                    self.pin_x[name][pin_name] = (float(rect.group(2)) + float(rect.group(4))) / 2
 
 
 class Def:
@@ -569,9 +570,15 @@ def check_top(layout, lef, check):
     east_column = die_x1 - min(columns["east"], default=0)
 
     # register file in the north strip, except each lane's status synchronizers, which sit in the
-    # 20 um of the channel above that lane that end at its east edge
+    # channel above that lane over the span of its enable and status pins (5 um either side, at least
+    # 30 um in all)
     strip_south = ys[0] + lane_height
     channel = channels[0]
+    status_pins = re.compile(r"^(tx_enable|rx_enable|tx_lock|rx_lock|\w+_toggle|rx_\w+_gray)")
+    status_x = [x for pin, x in lef.pin_x["ifec_lane"].items() if status_pins.match(pin)]
+    check.expect(bool(status_x), "the lane's view has its enable and status pins")
+    sync_west = lane_x + min(status_x, default=0.0) - 5.0
+    sync_east = max(lane_x + max(status_x, default=0.0) + 5.0, sync_west + 30.0)
     synchronizer = re.compile(r"^u_regs\.g_lane\\?\[(\d)\\?\]\.u_status_sync\.u_\w+_sync\.")
     stray = []
     far = []
@@ -588,12 +595,11 @@ def check_top(layout, lef, check):
             lane_top = ys[int(match.group(1))] + lane_height
             cell_width, cell_height = lef.size.get(master, (0.0, 0.0))
             if not (lane_top - 1e-6 <= y and y + cell_height <= lane_top + channel + 1e-6
-                    and x >= lane_x + lane_width - SYNCHRONIZER_END_UM - 1e-6
-                    and x + cell_width <= lane_x + lane_width + 1e-6):
+                    and x >= sync_west - 1e-3 and x + cell_width <= sync_east + 1e-3):
                 far.append(f"{name} at ({x:.2f}, {y:.2f})")
     check.expect(not stray, f"register file in the north strip ({len(stray)} cells outside"
                  + (f": {first(stray)})" if stray else ")"))
-    check.expect(not far, f"status synchronizers in the east end of their lane's channel ({len(far)} cells elsewhere"
+    check.expect(not far, f"status synchronizers in their lane's channel over its status pins, {sync_west:.1f} to {sync_east:.1f} um ({len(far)} cells elsewhere"
                  + (f": {first(far)})" if far else ")"))
 
     # port buffers in their columns

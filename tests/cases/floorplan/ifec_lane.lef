@@ -22,6 +22,14 @@ MACRO ifec_lane
         RECT 231.374 48.896 231.444 48.928 ;
     END
   END ltx_data[0]
+  PIN tx_lock
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 160.008 49.056 160.032 49.140 ;
+    END
+  END tx_lock
 END ifec_lane
 
 END LIBRARY

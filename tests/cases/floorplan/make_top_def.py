@@ -27,6 +27,13 @@ def size(path, macro):
     return round(float(width) * DBU), round(float(height) * DBU)
 
 
+def pin_x(path, macro, pin):
+    text = Path(path).read_text()
+    body = re.search(rf"MACRO {macro}\b(.*?)END {macro}", text, re.S).group(1)
+    rect = re.search(rf"PIN {re.escape(pin)}\b.*?RECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)", body, re.S).groups()
+    return round((float(rect[0]) + float(rect[1])) / 2 * DBU)
+
+
 def escape(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
@@ -95,14 +102,15 @@ def main():
         pins.append(f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
                     f"  + PORT + LAYER M5 {SHAPES['M5']} + FIXED ( {x} {north} ) N ;")
 
-    # register file in the strip, status synchronizers above their lanes' east ends, one chain each
+    # register file in the strip, status synchronizers in the channel above each lane over its
+    # status pins, one chain each
     clock_loads = []
     for index, chain in enumerate(TOP_CHAINS):
         lane = index
         lane_top = (LANES - 1 - lane) * lane_pitch + lane_height
         synchronizer = f"u_regs.g_lane[{lane}].u_status_sync.u_lock_sync.first_stage[0]$_DFF_P_"
         register = f"u_regs.control_q[{index}]$_DFF_P_"
-        components.append(f"- {escape(synchronizer)} {FLOP} + PLACED ( {lane_x + lane_width - 10000} {lane_top + 1080} ) N ;")
+        components.append(f"- {escape(synchronizer)} {FLOP} + PLACED ( {lane_x + pin_x(args.lane_lef, 'ifec_lane', 'tx_lock')} {lane_top + 1080} ) N ;")
         components.append(f"- {escape(register)} {FLOP} + PLACED ( {150000 + 2000 * index} {die_height - 5130} ) N ;")
         for name, x in ((f"scan_in[{chain}]", 220012 + 384 * index), (f"scan_out[{chain}]", 220204 + 384 * index)):
             pins.append(f"- {name} + NET {name} + DIRECTION {'INPUT' if 'in' in name else 'OUTPUT'} + USE SIGNAL\n"
