@@ -387,12 +387,15 @@ The pointers cross through two-flop synchronizers, each bit bounded by a
 The read side starts after the synchronized write pointer shows at least
 ``START_FILL = 3`` words, and then reads on its schedule without waiting again.
 From then on a word waits a fixed time from write to read, which depends on
-the phase of the two clocks at the start. The FIFO unit test, with every
-pointer bit delayed by 0 to 700 ps and the phase wandering by up to one cycle,
-measured 3.4 to 7.5 read cycles on TX and 4.4 to 8.4 clk_htx cycles on RX, and
-the read side never saw fewer than one word. With a start fill of 2 the same
-test underflowed in 5 of 30 runs, so 3 is the least safe value. On the write
-side at most 11 of the 12 entries were ever seen occupied.
+the phase of the two clocks at the start. The FIFO unit test (``make
+fifo-unit``), with every pointer bit delayed by 0 to 700 ps and the phase
+wandering by up to one cycle, measures from the write edge of a word to the
+read edge that takes it 3.3 to 7.7 read cycles on TX and 3.2 to 7.8 clk_htx
+cycles on RX, and the read side never sees fewer than one word. An earlier
+version of that test underflowed in 5 of 30 runs with a start fill of 2; the
+present one underflows only with a start fill of 1, so 3 keeps a word of margin
+over the least value that held. On the write side at most 10 of the 12 entries
+are seen occupied.
 
 A write that finds the FIFO full, as seen through the synchronized read
 pointer, is an overflow; a read that finds it empty is an underflow. Either is
