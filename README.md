@@ -58,12 +58,17 @@ The test command, which CI runs on every landing:
 
 It runs the reference model's self-test, the four-state runs of the lane's
 resets and of the top's scenarios, the bench figures against their targets,
-`signoff lock`, the function checks of both levels (`signoff run --only
-lock,design,bench,mutants,coverage`, each with its own `--out`), lane
-synthesis, the lane flow through its first global placement with the
-constraint, macro and supply checks and the floorplan check, the equivalence of
-that placed netlist with the RTL, top synthesis, and `signoff run --early` on
-both levels. It ends with a line `N passed, M failed`.
+the FIFO unit test and its planted-fault run, `signoff lock`, the function
+checks of both levels (`signoff run --only lock,design,bench,mutants,coverage`,
+each with its own `--out`), lane synthesis, the lane flow through its first
+global placement with the constraint, macro and supply checks and the
+floorplan check, the equivalence of that placed netlist with the RTL, top
+synthesis, and `signoff run --early` on both levels. The steps run side by
+side within 15 threads, each at a fixed thread count and with its log in
+`build/ci/`, and a step that reads another's results waits for it. A failed
+step prints the end of its log, and the run ends with a line `N passed, M
+failed`. The top's mutants set the run's length, about 23 minutes
+([runs/ci_time.rst](runs/ci_time.rst)).
 
     make signoff
 
