@@ -32,6 +32,8 @@ repair_design -slew_margin 30
 # Setup only: hold waits for global-route parasitics (after_global_route.tcl).
 repair_timing_helper -setup
 release_repeaters
+adopt_by_location
+adopt_into_groups
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -15,6 +15,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing_helper -setup
 release_repeaters
+adopt_by_location
+adopt_into_groups
 detailed_placement
 check_placement
 estimate_parasitics -placement

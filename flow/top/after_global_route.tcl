@@ -27,6 +27,8 @@ puts [format "Before repair: setup %.1f ps (TNS %.1f), hold %.1f ps" \
 global_route -start_incremental
 repair_timing_helper
 release_repeaters
+adopt_by_location
+adopt_into_groups
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -154,7 +154,10 @@ proc tune_sram_chains { } {
     }
   }
   set_propagated_clock [all_clocks]
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 4} {incr round} {
+    # The chain stands in a pile until legalized, so each round measures it
+    # where the legalizer puts it.
+    detailed_placement
     estimate_parasitics -placement
     set changed 0
     set worst 0.0

@@ -42,29 +42,33 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 
-# The register file keeps to the strip under the north edge, and the status
-# synchronizers of each lane sit in the 20 um of the channel above the lane that
-# end at the lane's east edge, next to its status pins. For lane 0 that is the
-# bottom of the strip, which the register file's region leaves out. The rest of
-# the status logic, the count adders among it, stays in the strip with the
-# counters it feeds.
+# The status synchronizers of each lane sit in the channel above the lane,
+# over the span of its enable and status pins, so that the Gray counts and lock
+# levels climb straight to the strip over the lanes on M7 (for lane 0, the
+# bottom of the strip). The register file has no region: held to the strip by
+# one, whose region admits only its members, the counters' adders and read
+# multiplexer (which synthesis leaves without a name of the register file) and
+# their repeaters stood around it, 30 to 100 um from the flops they join, and
+# missed clk_cfg by up to 290 ps. Placed by timing alone it gathers under its
+# AXI4-Lite pins in the strip.
 set die [$block getDieArea]
-set synchronizer_width [expr {20 * $dbu}]
-set sync_east [expr {$lane_x + $lane_width}]
-set sync_west [expr {$sync_east - $synchronizer_width}]
-set strip_south [expr {7 * $lane_pitch + $lane_height}]
-set strip [odb::dbRegion_create $block register_file]
-odb::dbBox_create $strip [$die xMin] $strip_south $sync_west [$die yMax]
-odb::dbBox_create $strip $sync_west [expr {$strip_south + $channel}] [$die xMax] [$die yMax]
-odb::dbBox_create $strip $sync_east $strip_south [$die xMax] [expr {$strip_south + $channel}]
-set strip_group [odb::dbGroup_create $strip register_file]
-
+set lane_master [[ord::get_db] findMaster ifec_lane]
+set status_x {}
+foreach mterm [$lane_master getMTerms] {
+  if { [regexp {^(tx_enable|rx_enable|tx_lock|rx_lock|\w+_toggle|rx_\w+_gray)} [$mterm getName]] } {
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    lappend status_x [expr {$lane_x + ([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set sync_west [expr {[tcl::mathfunc::min {*}$status_x] - 5 * $dbu}]
+set sync_east [expr {max([tcl::mathfunc::max {*}$status_x] + 5 * $dbu, $sync_west + 30 * $dbu)}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set lane_box [[$block findInst u_lane$lane] getBBox]
   set region [odb::dbRegion_create $block status_sync$lane]
   odb::dbBox_create $region $sync_west [$lane_box yMax] $sync_east [expr {[$lane_box yMax] + $channel}]
   set synchronizer_groups($lane) [odb::dbGroup_create $region status_sync$lane]
 }
+puts [format "Status synchronizers: %.1f to %.1f um across" [microns $sync_west] [microns $sync_east]]
 
 # The flops of the ifec_sync instances move, first and second stages. The
 # database keeps the netlist's escaped brackets in these names.
@@ -74,8 +78,6 @@ foreach inst [$block getInsts] {
   if { [regexp {^u_regs\.g_lane\\?\[(\d)\\?\]\.u_status_sync\.u_(lock|toggle|count|lrx_reset|hrx_reset|htx_reset)_sync\.} $name -> lane] } {
     $synchronizer_groups($lane) addInst $inst
     lappend synchronizer_flops $inst
-  } elseif { [string match u_regs.* $name] || [string match u_cfg_reset_sync.* $name] } {
-    $strip_group addInst $inst
   }
 }
 puts "Status synchronizers: [llength $synchronizer_flops] flops in the channels"

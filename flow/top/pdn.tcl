@@ -25,8 +25,9 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # The cuts of the stacks and between M8 and M9 are spread out: the default
-# arrays break the deck's cut spacing there.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# arrays break the deck's cut spacing there. A stack is two cuts deep, so that
+# its M6 and M7 pads leave those layers' tracks free.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -38,9 +39,11 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 # bars, and via stacks join each strap to every M8 strap of its rail above it.
 # A group draws about 26 mA a rail at the register files' Liberty power, so it
 # needs on the order of a hundred such stacks a rail. M6 stays free over the
-# SRAMs for the wires that cross them.
+# SRAMs for the wires that cross them: each stack is two cuts deep, since a
+# stack as deep as the M8 strap put an M6 pad under 80% of the group's height
+# every 0.5 um, and the crossing wires found no M6 track there.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid srams -layer M5 -width 0.312 -spacing 0.188 -pitch 1.0 -offset 0.25
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 2

@@ -51,23 +51,21 @@ foreach clock [bus clk_lrx] {
 
 # North edge, on M5: clk_core over the west column, where its trunk runs down
 # to the tree of common buffers, clk_cfg over the east column, which leads down
-# to the status synchronizers at the channels' east ends, the resets at the
-# middle, AXI4-Lite over the register file to the west of them and scan to the
-# east, above the lanes' own scan pins.
+# to the status synchronizers at the channels' east ends, each reset beside its
+# clock, then scan and AXI4-Lite as below.
 source [file join [file dirname [info script]] outline.tcl]
 set column [dict get [top_outline] column]
 put_pin clk_core M5 [take_track M5 [expr {[$die xMin] + $column / 2}]] [$die yMax]
 put_pin clk_cfg M5 [take_track M5 [expr {[$die xMax] - $column / 2}]] [$die yMax]
 lappend placed clk_core clk_cfg
 
+# Each reset stands beside its clock: rst_core_n runs down the west column with
+# clk_core to the lanes' rst_core_n pins beside their clk_core pins.
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set m5_pitch [[[[ord::get_db] getTech] findLayer M5] getPitch]
-set index 0
-foreach port [concat [bus rst_core_n] [bus rst_cfg_n]] {
-  put_pin $port M5 [take_track M5 [expr {$middle + ($index - 0.5) * 4 * $m5_pitch}]] [$die yMax]
-  lappend placed $port
-  incr index
-}
+put_pin rst_core_n M5 [take_track M5 [expr {[$die xMin] + $column / 2 + 8 * $m5_pitch}]] [$die yMax]
+put_pin rst_cfg_n M5 [take_track M5 [expr {[$die xMax] - $column / 2 - 8 * $m5_pitch}]] [$die yMax]
+lappend placed rst_core_n rst_cfg_n
 
 proc spread_north { ports from to } {
   set pitch [expr {double($to - $from) / [llength $ports]}]
@@ -78,18 +76,35 @@ proc spread_north { ports from to } {
   }
 }
 
+# Each lane's scan ports stand right above the lane's own scan pins, so that
+# the chains climb straight up over the lanes on M7; the eight lanes' ports for
+# one pin share its neighbourhood. The top's own chains and scan_en stand at
+# the west end of that span, and AXI4-Lite west of it, over the register file.
+set lane_x [lindex [[$block findInst u_lane0] getLocation] 0]
+proc lane_pin_x { pin_name } {
+  set master [[ord::get_db] findMaster ifec_lane]
+  set box [lindex [[lindex [[$master findMTerm $pin_name] getMPins] 0] getGeometry] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set scan_west [expr {$lane_x + [lane_pin_x scan_en]}]
+foreach port [concat [bus scan_in] [bus scan_out]] {
+  regexp {^(scan_in|scan_out)\[(\d+)\]} $port -> kind chain
+  if { $chain < 192 } {
+    set x [expr {$lane_x + [lane_pin_x "$kind\[[expr {$chain % 24}]\]"]}]
+  } else {
+    set x [expr {$scan_west - (2 * ($chain - 192) + ($kind eq "scan_out")) * 4 * $m5_pitch}]
+  }
+  put_pin $port M5 [take_track M5 $x] [$die yMax]
+}
+put_pin scan_en M5 [take_track M5 [expr {$scan_west - 30 * $m5_pitch}]] [$die yMax]
+
 set axi {}
-set scan [bus scan_en]
 foreach bterm [$block getBTerms] {
   if { [string match s_axi_* [$bterm getName]] } {
     lappend axi [$bterm getName]
   }
 }
-foreach scan_in [bus scan_in] scan_out [bus scan_out] {
-  lappend scan $scan_in $scan_out
-}
-spread_north [lsort -dictionary $axi] [expr {[$die xMin] + [$die dx] / 10}] [expr {$middle - 10 * $m5_pitch}]
-spread_north $scan [expr {$middle + 10 * $m5_pitch}] [expr {[$die xMax] - [$die dx] / 20}]
+spread_north [lsort -dictionary $axi] [expr {[$die xMin] + round(0.21 * [$die dx])}] [expr {$scan_west - 60 * $m5_pitch}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

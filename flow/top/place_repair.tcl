@@ -10,3 +10,5 @@ release_repeaters
 # pass of the design repair mends the slews it left.
 repair_design
 release_repeaters
+adopt_by_location
+adopt_into_groups
