@@ -43,15 +43,18 @@ SRAMs and power
 ---------------
 
 The 48 interleaver SRAMs are the kit's two-port register files, placed inside
-the block. For IR analysis they count 2.0 mW (128x64) and 1.4 mW (64x64). The
-block's supply enters through VDD and VSS bumps in pairs on a 50 um grid over
-the block, on the M9 straps under each pad. M8 and M9 carry power; signals
-stay on M7 and below.
+the block from the kit's own views, upright, beside their lane: the three TX
+SRAMs west of each lane (mirrored) and the three RX SRAMs east of it, with their
+pin edges facing the lane. A memory that takes their place must keep its
+signal pins on one long edge, on M4, and its gates the same way as the
+standard cells'.
 
-The sixteen 64x64 register files are placed from a copy of the kit's view with
-their signal pins on M5 in place of M4, since the kit's M4 pins cannot be
-reached without violations once the macro is turned R90. A memory that takes
-their place must offer pins that M5 can reach from the south edge.
+The block's supply enters through VDD and VSS bumps in pairs on a 50 um grid
+over the block: VDD bumps centred at x = 20 + 50i, y = 40 + 50j um and VSS
+bumps at x = 37.5 + 50i, y = 17.5 + 50j um, each a 16 um pad over the M9 mesh
+(2 um straps, each rail every 5 um). M8 and M9 carry power; signals stay on M7
+and below. For IR analysis the requirements count the register files at
+2.0 mW (128x64) and 1.4 mW (64x64); the kit's Liberty charges 6.2 mW each.
 
 Views
 -----
