@@ -167,3 +167,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - 1.65% VDD, 1.37% VSS (own analysis)
      - `f1 <f1_top_grid_at_floorplan.rst>`_
+   * - w4
+     - lane
+     - rebuilt on the upright SRAM floorplan from the second freeze; whole sign-off PASS with --record
+     - +29.6
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0
+     - 7,578 (67.0%)
+     - `w4 <w4_lane_whole_signoff.rst>`_
