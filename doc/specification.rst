@@ -633,7 +633,10 @@ it. The west group (tx_mem126, tx_mem84, tx_mem42 from the die's edge) is
 mirrored, MY, and the east group (rx_mem42, rx_mem84, rx_mem126 from the lane)
 stays R0, so every pin edge faces the lane, with a gap of 2.5 um before each
 pin edge for the pin escapes. A group is therefore 3 x (8.36 + 2.5) =
-32.58 um wide. The SRAMs' south edges are level with the lane's, and the strip
+32.58 um wide. Each gap is narrowed by less than one M5 pitch, so that the pin
+edge lies midway between two M5 tracks: the 128x64's supply bars reach to
+48 nm from its pin edge, and with a track at the edge the router reached the
+pins through a via on the pin, whose M4 came too near the bar. The SRAMs' south edges are level with the lane's, and the strip
 of the band north of them, about 15 um, carries the host and line wires across
 the group and holds the common clock buffers and the SRAM clock branches. The
 RX deinterleaver sits at the lane's east end, next to its SRAMs, and its
@@ -701,17 +704,19 @@ Power grid
 The lane has the kit's M1 and M2 rails and M5 and M6 straps, with its supply
 pins on M6. Supply enters the top at the bumps, VDD and VSS pairs on a 50 um
 grid, so that each rail has a bump every 50 um and each band draws its current
-straight down from the bumps above it. M9 and M8 form a dense mesh of 2 um
+straight down from the bumps above it. M9 and M8 form a dense mesh of 1.5 um
 straps, each rail every 5 um, and each 16 um bump pad lies over sixteen
 crossings of its rail's straps, which the drop analysis takes as its sources.
 M7 straps every 5.4 um over the lanes join the lanes' M6 pins to M8. Over each
-SRAM, M5 straps every 1 um cross its M4 supply bars, and each strap is stacked
-to every M8 strap of its rail above it. A group draws about 26 mA a rail at
-the register files' Liberty power (6.2 mW each from the clock pins alone,
-where the requirements assume 2.0 and 1.4 mW), and one stack of single cuts is
-about 46 ohm, so a group needs on the order of a hundred stacks a rail; it has
-over two hundred. The top's cells get the lane's rails and M5 straps, stacked
-to M8 in the same way. The top has no M6 straps, since the lanes' M6 pins meet
+SRAM, six M5 straps a rail, 1 um apart and kept 0.8 um or more from the
+SRAM's edges, cross its M4 supply bars, and each strap is stacked to every M8
+strap of its rail above it, two cuts deep so that the stacks leave M6 free
+for the wires that cross the SRAM. A group draws about 26 mA a rail at the
+register files' Liberty power (6.2 mW each from the clock pins alone, where the
+requirements assume 2.0 and 1.4 mW), and one stack of single cuts is about
+46 ohm, so a group needs on the order of a hundred stacks a rail; it has about
+120. The top's cells get the lane's rails and M5 straps, stacked to M8 in the
+same way. The top has no M6 straps, since the lanes' M6 pins meet
 the top's wires at the die edges and across the SRAM groups.
 
 The static IR limit of 3% per rail is shared as 1% inside the lane and 2% at

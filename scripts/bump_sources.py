@@ -4,7 +4,7 @@
 VDD and VSS bumps stand in pairs on a 50 um grid. Each bump is a 16 um pad
 over the M9 mesh, and the analysis takes it as one source point on every
 crossing of its rail's M9 and M8 straps under the pad. The straps (flow/top/pdn.tcl)
-are 2 um wide on a 5 um pitch a rail, VSS centred on multiples of 5 um from 10 um
+are 1.5 um wide on a 5 um pitch a rail, VSS centred on multiples of 5 um from 10 um
 and VDD 2.5 um further, so each pad covers a square of four by four crossings.
 With --check the file is only compared, and a stale block fails.
 """

@@ -39,6 +39,7 @@ SRAM_GROUPS = {
 }
 GROUP_ORIENTATION = {"west": "FN", "east": "N"}
 SRAM_GAP_UM = 2.5
+M5_PITCH_UM = 0.048
 SRAM_PORT_PINS = {
     "waddr": "waddr_in",
     "wdata": "wdata_in",
@@ -536,7 +537,8 @@ def check_top(layout, lef, check):
     check.expect(srams and not turned, f"{len(srams)} SRAMs upright (N, S, FS or FN), none turned"
                  + (f"; {len(turned)} not: {first(turned)}" if turned else ""))
 
-    # groups: TX west of its lane mirrored, RX east in R0, pin edges facing the lane across a 2.5 um gap
+    # groups: TX west of its lane mirrored, RX east in R0, pin edges facing the lane across a gap of
+    # about 2.5 um
     columns = {"west": [], "east": []}
     for lane, (_, _, lane_y, _, _) in enumerate(lanes):
         problems = []
@@ -556,7 +558,9 @@ def check_top(layout, lef, check):
                 if abs(y - lane_y) > 1e-6:
                     problems.append(f"{name} south edge {y - lane_y:+.3f} um from its lane's")
                 gap = edge - (x + sram_width) if side == "west" else x - edge
-                if abs(gap - SRAM_GAP_UM) > 1e-6:
+                # the flow narrows each gap by less than one M5 pitch, so that the pin edge
+                # lies midway between two M5 tracks
+                if not SRAM_GAP_UM - M5_PITCH_UM - 1e-6 < gap <= SRAM_GAP_UM + 1e-6:
                     problems.append(f"{name} has {gap:.3f} um before its pin edge")
                 edge = x if side == "west" else x + sram_width
             columns[side].append(edge - die_x0 if side == "west" else die_x1 - edge)

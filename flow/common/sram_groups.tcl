@@ -36,22 +36,31 @@ proc sram_group_width { side } {
   return $width
 }
 
-# West edge of each SRAM in database units, counted from the lane's west edge
-# for the west group (negative) and from the lane's east edge for the east group.
-proc sram_places { side } {
+# West edge of each SRAM in database units, from the lane's west edge (west
+# group) or east edge (east group), given in database units. Each gap is
+# narrowed from its nominal width until the SRAM's pin edge lies midway between
+# two M5 tracks. With a track within a few nm of the pin edge, the router took
+# the 128x64's pins from a via on the pin, whose M4 reached the SRAM's supply
+# bar 48 nm inside, and left over 2,000 spacing faults at the outer SRAMs.
+proc sram_places { side lane_edge track_offset track_pitch } {
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set gap [expr {round($::sram_gap_um * $dbu)}]
   set places {}
-  set offset 0
+  set edge $lane_edge
   foreach {group master_name} [dict get $::sram_groups $side] {
     set width [[[ord::get_db] findMaster $master_name] getWidth]
+    set pin_edge [expr {$side eq "west" ? $edge - $gap : $edge + $gap}]
+    set phase [expr {($pin_edge - $track_offset - $track_pitch / 2) % $track_pitch}]
     if { $side eq "west" } {
-      set x [expr {$offset - $gap - $width}]
+      set pin_edge [expr {$pin_edge - $phase}]
+      set x [expr {$pin_edge - $width}]
+      set edge $x
     } else {
-      set x [expr {$offset + $gap}]
+      set pin_edge [expr {$pin_edge - $phase}]
+      set x $pin_edge
+      set edge [expr {$x + $width}]
     }
     dict set places $group [list $x $master_name]
-    incr offset [expr {$side eq "west" ? -($gap + $width) : $gap + $width}]
   }
   return $places
 }

@@ -30,7 +30,16 @@ export SETUP_SLACK_MARGIN = 20
 export SKIP_INCREMENTAL_REPAIR ?= 1
 
 # global route
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+# The global router counts the lanes' edge pins into the gcells inside the
+# lanes, where it sees no capacity, and ends some 2,700 tracks over at the RX
+# groups; the detailed router is the judge there.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/after_global_route.tcl
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/before_detail_route.tcl
 
 # final
 # typical corner for the hand-off timing view

@@ -10,6 +10,9 @@ set lane_width [dict get $outline lane_width]
 set lane_pitch [dict get $outline lane_pitch]
 set lane_height [dict get $outline lane_height]
 set channel [dict get $outline channel]
+set m5_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+set m5_offset [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -30,13 +33,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
   place_macro -macro_name u_lane$lane -location [list [microns $lane_x] [microns $lane_y]] -orientation R0 -exact
 
   foreach side {west east} edge [list $lane_x [expr {$lane_x + $lane_width}]] {
-    dict for {group place} [sram_places $side] {
-      lassign $place offset master_name
+    dict for {group place} [sram_places $side $edge $m5_offset $m5_pitch] {
+      lassign $place x master_name
       set macro [lsearch -inline $macros "u_lane${lane}_$group.*"]
       if { $macro eq "" } {
         utl::error FLW 829 "No SRAM u_lane${lane}_$group."
       }
-      place_macro -macro_name $macro -location [list [microns [expr {$edge + $offset}]] [microns $lane_y]] \
+      place_macro -macro_name $macro -location [list [microns $x] [microns $lane_y]] \
         -orientation [sram_orientation $side] -exact
     }
   }

@@ -9,7 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Supply enters at the bumps, VDD and VSS pairs on a 50 um grid, and each band
 # draws its current straight down from the bumps above it. M9 and M8 are a
 # dense mesh, each rail every 5 um, so that every bump sits on sixteen
-# crossings of its rail's straps. M7 straps over the lanes join the lanes' M6
+# crossings of its rail's straps. The straps are 1.5 um wide, since metal of
+# 1 um and wider needs 1 um of spacing on M8 and M9. M7 straps over the lanes join the lanes' M6
 # pins to M8. Cells in the columns, channels, strips and beside the SRAMs get
 # the lane's rails and M5 straps, and via stacks join the M5 straps to M8. The
 # top has no M6 straps: the lanes' M6 pins meet wires of the top at the die
@@ -19,8 +20,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 10.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 10.0
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 10.0
+add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 10.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
@@ -36,7 +37,10 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ifec_lane
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: upright, their M4 supply bars run across them. M5 straps cross the
-# bars, and via stacks join each strap to every M8 strap of its rail above it.
+# bars, 1 um from the SRAM's edges so that the pin edge stays free for the pin
+# escapes (a strap at 0.25 um from it left 2,400 router violations at the east
+# groups' pins), and via stacks join each strap to every M8 strap of its rail
+# above it.
 # A group draws about 26 mA a rail at the register files' Liberty power, so it
 # needs on the order of a hundred such stacks a rail. M6 stays free over the
 # SRAMs for the wires that cross them: each stack is two cuts deep, since a
@@ -44,6 +48,6 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 # every 0.5 um, and the crossing wires found no M6 track there.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid srams -layer M5 -width 0.312 -spacing 0.188 -pitch 1.0 -offset 0.25
+add_pdn_stripe -grid srams -layer M5 -width 0.312 -spacing 0.188 -pitch 1.0 -offset 1.0 -number_of_straps 6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
