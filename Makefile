@@ -104,6 +104,7 @@ top-layout:
 	$(MAKE) --no-print-directory top-cts
 	$(MAKE) --no-print-directory top-grt
 	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-gds
 

@@ -2,12 +2,12 @@
 # Mean clock arrival at each lane's registers from the top's clock port, in ps at FF and SS: the
 # top's tree to the lane pin plus the lane's own tree from that pin, at the slew the top gives it.
 set ::lane_register_arrival {
-    0 {clk_core {229.4 356.4} clk_hrx {95.5 167.5} clk_lrx {153.7 252.9} clk_htx {109.5 177.7}}
-    1 {clk_core {226.4 353.5} clk_hrx {95.4 167.3} clk_lrx {147.7 244.0} clk_htx {109.6 177.9}}
-    2 {clk_core {229.2 356.6} clk_hrx {95.4 167.4} clk_lrx {147.1 243.0} clk_htx {109.5 177.6}}
-    3 {clk_core {228.1 355.4} clk_hrx {95.5 167.5} clk_lrx {147.2 243.1} clk_htx {109.5 177.7}}
-    4 {clk_core {227.8 355.2} clk_hrx {95.4 167.4} clk_lrx {146.8 242.4} clk_htx {109.5 177.8}}
-    5 {clk_core {229.7 357.3} clk_hrx {95.3 167.3} clk_lrx {147.3 243.2} clk_htx {109.4 177.4}}
-    6 {clk_core {227.0 354.0} clk_hrx {95.4 167.4} clk_lrx {147.4 243.3} clk_htx {109.5 177.8}}
-    7 {clk_core {229.7 356.6} clk_hrx {95.5 167.6} clk_lrx {146.8 242.3} clk_htx {109.6 177.8}}
+    0 {clk_core {256.1 394.4} clk_hrx {102.6 179.6} clk_lrx {151.0 252.6} clk_htx {111.9 184.5}}
+    1 {clk_core {252.8 390.9} clk_hrx {102.7 179.9} clk_lrx {151.8 254.1} clk_htx {112.0 184.5}}
+    2 {clk_core {255.0 393.2} clk_hrx {103.2 180.4} clk_lrx {152.0 254.5} clk_htx {112.5 185.2}}
+    3 {clk_core {253.5 391.6} clk_hrx {102.7 179.9} clk_lrx {151.6 253.4} clk_htx {112.2 184.8}}
+    4 {clk_core {245.0 381.4} clk_hrx {102.7 179.8} clk_lrx {150.7 251.8} clk_htx {112.3 184.5}}
+    5 {clk_core {243.5 379.8} clk_hrx {102.8 180.1} clk_lrx {150.6 251.7} clk_htx {112.4 185.4}}
+    6 {clk_core {246.0 382.6} clk_hrx {102.8 180.0} clk_lrx {151.2 253.1} clk_htx {112.3 185.2}}
+    7 {clk_core {250.4 387.3} clk_hrx {102.8 180.1} clk_lrx {150.2 251.1} clk_htx {112.2 184.8}}
 }

@@ -57,7 +57,8 @@ read_verilog $netlist
 link_design ifec_$level
 read_spef $spef
 
-# Drivers without parasitics are allowed only where nothing is loaded, such as unused carry outputs.
+# Drivers without parasitics are allowed only where nothing is loaded, such as unused carry outputs,
+# and on tie cells.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "no count of unannotated drivers in: [string range $annotation 0 300]"
@@ -74,6 +75,9 @@ foreach line [split $annotation \n] {
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} continue
+    # A tie cell drives a constant, whose wire times nothing; the extraction may
+    # leave out a tie that abuts its load.
+    if {[llength [get_cells -quiet -of_objects $pin -filter "ref_name =~ TIE*"]]} continue
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         error "[get_full_name $pin] drives a load without parasitics"
     }
