@@ -1,4 +1,4 @@
-# Picture of the routed top from its DEF: macros, cells and the clock nets
+# Picture of a routed level from its DEF: macros, cells and the clock nets
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
