@@ -94,6 +94,8 @@ foreach line [split $annotation \n] {
         error "unparsed line of the annotation report: $line"
     }
     set net [get_nets -quiet -of_objects $pin]
+    # A tie cell drives a constant, whose wire times nothing.
+    if {[llength [get_cells -quiet -of_objects $pin -filter "ref_name =~ TIE*"]]} continue
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend loaded $name
     }

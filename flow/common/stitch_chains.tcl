@@ -216,6 +216,13 @@ dict for {domain range} $chain_domains {
     if { $tied ne "NULL" } {
       $scan_out disconnect
       remove_dead_driver $tied
+      # Synthesis may share the port's tie with another constant input; that
+      # net lives on under the port's name, which the extraction then gives to
+      # the port's new net as well.
+      set leftover [$block findNet [$scan_out getName]]
+      if { $leftover ne "NULL" } {
+        $leftover rename "scan_constant_$chain"
+      }
     }
     set out_name [expr {[$block findNet [$scan_out getName]] eq "NULL" ? [$scan_out getName] : "scan_out_$chain"}]
     set out_net [odb::dbNet_create $block $out_name]
