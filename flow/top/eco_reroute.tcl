@@ -1,4 +1,5 @@
-# ECO: reroute the nets that the detailed router left shorted to a supply
+# ECO: reroute the nets that the detailed router left shorted to a supply, and
+# rename nets that bear a port's name
 
 # The detailed router ends with a few faults that it cannot move. A signal
 # wire that it left touching a supply wire keeps the extraction from running,
@@ -45,4 +46,17 @@ if { [llength $nets] == 0 } {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
 }
+# A net that bears a port's name but is not that port's net (a tie that chain
+# stitching took off a scan output) is renamed, or the netlist and its
+# parasitics name two nets alike.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if { $named ne "NULL" && $named ne [$bterm getNet] } {
+    $named rename "[regsub -all {[][]} [$bterm getName] _]constant"
+    incr renamed
+  }
+}
+puts "Nets renamed off a port's name: $renamed"
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
