@@ -609,8 +609,16 @@ The planned size is corrected to 40,000 cells for the lane. The difference of
 about 13,000 cells comes mostly from storage that the plan counted low: the
 two FIFOs hold 4,800 entry flops, where the plan's 2,800 cells each left no
 room for them, and the receive lock keeps three 300-bit registers around its
-shifter. The top synthesizes to about 5,200 cells without the lanes, against
-its planned 11,000, because the plan's port buffers are added by the flow.
+shifter. The lane of the second freeze, with the line filler and the fill
+trim, synthesizes to 38,572 cells.
+
+The top synthesizes to 5,286 cells without the lanes. Routed, it holds 24,272
+standard cells (2,794 um2): about 6,500 buffers on the data ports, which the
+flow adds, some 11,000 repeaters on the long wires (the lanes' status,
+enables and scan chains to the north strip, and the port wires across the SRAM
+groups), 795 hold buffers and about 400 clock buffers (runs/r4). The planned
+size of the top is corrected from 11,000 to 24,000 cells, since the plan's
+figure counted the port buffers but no repeaters, and the die is 436 um tall.
 
 Floorplan
 ---------
