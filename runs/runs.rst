@@ -177,3 +177,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - 0
      - 7,578 (67.0%)
      - `w4 <w4_lane_whole_signoff.rst>`_
+   * - r4
+     - top
+     - upright SRAM floorplan, placement to routing in eleven runs, ECO, GDS merged
+     - +11.3 (flow)
+     - 0
+     - +16.2 at global route (flow)
+     - handed to detailed routing
+     - 36 (router)
+     - 135,166 die, 2,794 of standard cells, 795 hold buffers
+     - `r4 <r4_top_upright_route.rst>`_
