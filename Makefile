@@ -85,8 +85,9 @@ ci:
 # then every check runs and the run ends with the list of those that failed.
 LANE_SIGNOFF_OUT = $(BUILD)/signoff/ifec_lane
 TOP_SIGNOFF_OUT = $(BUILD)/signoff/ifec_top
-SIGNOFF_BUILD = lane-synth lane-final lane-views top-synth top-layout top-views top-routed-picture lane-arrival
+SIGNOFF_BUILD = lane-synth lane-final lane-views top-synth top-layout top-views top-routed-picture lane-arrival offset-intent
 SIGNOFF_CHECKS = lane-signoff top-signoff flat-timing targets-check offset-table checks-self-test lane-arrival-self-test \
+	offset-intent-self-test \
 	scan-shift fourstate fourstate-top bench-figures
 
 .PHONY: signoff signoff-build lane-signoff top-signoff top-layout views
