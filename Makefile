@@ -107,6 +107,8 @@ top-layout:
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-eco-slew
+	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-gds
 
 lane-signoff:
