@@ -187,3 +187,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - 36 (router)
      - 135,166 die, 2,794 of standard cells, 795 hold buffers
      - `r4 <r4_top_upright_route.rst>`_
+   * - c2
+     - both
+     - own checks on the upright floorplan: flat timing, targets, offsets, scan shift
+     - +28.2 (flat, func)
+     - 0
+     - +8.2 at FF (flat)
+     - -
+     - -
+     - -
+     - `c2 <c2_own_checks.rst>`_

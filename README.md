@@ -10,36 +10,35 @@ to correct the two-bit errors that one PAM4 symbol error leaves after
 precoding. Each lane is a hardened partition placed eight times, and the top
 holds the lanes, 48 interleaver SRAMs and an AXI4-Lite register file.
 
-<img src="doc/images/ifec_top_routed.png" width="300" alt="routed top: eight lanes stacked north to south, each with its six SRAMs in the channel above it">
+<img src="doc/images/ifec_top_routed.png" width="300" alt="routed top: eight lanes stacked north to south, each between its TX SRAM group on the west and its RX SRAM group on the east">
 
-The design is **not signed off**. The lane is: its whole sign-off run in
-modes `func` and `shift` gives SIGNOFF PASS (runs/w2). The top is routed to a
-merged GDS and has had its first whole run, which fails on static IR drop and
-on the shift-mode port constraints of clk_core, with the lanes' scan_out[0]
-transition open (runs/w3). The RTL is frozen at commit 52235cb. Every miss
-stands in `signoff/pending`.
+The design is **not signed off**. The lane is: its whole sign-off run in modes
+`func` and `shift` gives SIGNOFF PASS on the upright SRAM floorplan and the
+RTL of the second freeze (runs/w4). TOP_STATUS The RTL is frozen at commit
+df249a1, after the PRBS31 line filler and the FIFO fill trim (runs/v1). Every
+miss stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core and clk_lrx | 1.125 GHz, setup at SS with 5% OCV, 27 ps uncertainty | lane +24.3 ps, top +130.2 ps (sign-off); flat across both levels +23.2 ps in func, +103.4 ps in shift; TNS 0 | runs/w2, runs/w3, runs/c1 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane +7.1 ps, top +7.4 ps at FF (sign-off, both modes); flat +7.1 ps at FF in both modes | runs/w2, runs/w3, runs/c1 |
+| clk_core and clk_lrx | 1.125 GHz, setup at SS with 5% OCV, 27 ps uncertainty | lane +29.6 ps in func, +94.8 ps in shift, TNS 0 (sign-off); TOP_SETUP | runs/w4, TOP_RUN |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +6.6 ps at FF, +27.3 ps at SS (sign-off, both modes); TOP_HOLD | runs/w4, TOP_RUN |
 | Throughput | 1,000 words per 1,000 cycles, every lane and port | 1,000 | bench `test=workload` |
-| Transmit latency beyond the branch delay | 16 clk_core cycles | 12.93 (worst over eight lanes at eight clock phases); 11.7 to 15.1 over a sweep of 272 FIFO start phases; up to 18.7 after a restart during a clock step | bench `test=workload`, runs/u2 |
-| Receive latency beyond the branch delay | 18 clk_lrx cycles | 15.11 | bench `test=workload` |
+| Transmit latency beyond the branch delay | 16 clk_core cycles | 12.93 (worst over eight lanes at eight clock phases); 11.67 after `rst_hrx_n` during a clk_hrx step; 15.07 worst of a lane sweep of restarts during clock steps | bench `test=workload`, lane bench `test=restarts`, runs/v1 |
+| Receive latency beyond the branch delay | 18 clk_lrx cycles | 15.05; 14.36 after `rst_htx_n` during a clk_htx phase step; 16.87 worst of the lane sweep | bench `test=workload`, lane bench `test=restarts`, runs/v1 |
 | Decoder occupancy | 69% planned | 69.4% | bench `test=workload` |
-| Lane size | 27,000 cells planned | 37,290 logic cells at FLAG_CANDIDATES 2 (corrected plan 40,000) | runs/s1, runs/w2 |
-| Top size | 11,000 cells planned | about 5,200 cells without the lanes | top synthesis |
-| Starting utilization in the lane | 54% | 54.0% (67.2% routed) | runs/c1 |
-| Channels between lanes | at most 12 um | 11.84 um | runs/c1 |
-| SLVT share | at most 32% of cells | lane 2.3%, top 10.1%, chip 2.7% | runs/c1 |
-| Insertion delay | 600 ps per clock | clk_core 393 ps at SS, every other clock 314 ps or less | runs/c1 |
-| Skew | 100 ps per domain, offset pins aside | 37.4 ps (clk_cfg), 12.9 ps (clk_core) | runs/c1 |
-| SRAM clock offsets | 150 ps, extracted within 15 ps of the intended | leads of 76 to 122 ps, all 96 pins within 4.4 ps | runs/c1 |
-| Hold buffers | under 10% of cell area | lane 3.1%, top 1.5% | runs/c1 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.65%; top 44.9% on VDD at 610.5 mW, **fails** | runs/w2, runs/w3 |
-| Die | 54% starting utilization gives 300.5 x 421.4 um | 300.0 x 420.1 um (126,010 um2) | doc/specification.rst |
+| Lane size | 27,000 cells planned | 38,572 cells at FLAG_CANDIDATES 2 (corrected plan 40,000) | runs/s1, runs/w4 |
+| Top size | 11,000 cells planned | 5,286 cells from synthesis, about 24,000 standard cells routed (corrected plan 24,000) | runs/r4 |
+| Starting utilization in the lane | 54% | 54.0% (67.0% routed) | runs/w4 |
+| Channels between lanes | at most 12 um | 4.08 um | runs/r4 |
+| SLVT share | at most 32% of cells | lane 3.4%, top 22.9%, chip 4.6% | runs/c2 |
+| Insertion delay | 600 ps per clock | clk_core 431 ps at SS, clk_cfg 372 ps, every lane clock 287 ps or less | runs/c2 |
+| Skew | 100 ps per domain, offset pins aside | 62.8 ps (clk_cfg), 22.9 ps (clk_core), lanes' clocks 12 ps or less | runs/c2 |
+| SRAM clock offsets | 150 ps, extracted within 15 ps of the intended | leads of 72.5 to 87.5 ps, all 96 pins within 12.3 ps | runs/c2 |
+| Hold buffers | under 10% of cell area | lane 2.9%, top 2.4% | runs/c2 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.60%; TOP_IR | runs/w4, runs/f1, TOP_RUN |
+| Die | 54% starting utilization gives 310.0 x 435.4 um | 310.0 x 436.0 um (135,166 um2) | doc/specification.rst |
 
 Figures come from the runs named and the commits their records give. Latency
 and throughput come from the RTL simulation.
@@ -100,23 +99,23 @@ content of its inputs changes.
 
 ## Known weaknesses
 
-- The top's static IR drop is far over its share (44.9% on VDD in sign-off,
-  worst in lane 7, with the drop growing from north to south). The top's grid
-  and its joints to the lanes must be designed again (runs/w3).
-- The lanes' scan_out[0] reach 0.327 ns of transition at SS against 0.32 ns at
-  the top. The chain end needs a buffer next to its pin inside the lane.
-- The sixteen 64x64 register files are placed from a copy of the kit's view
-  with their signal pins on M5, since their M4 pins cannot be reached cleanly
-  once the macro is turned R90 (doc/design_review.rst, S3).
-- After a TX FIFO error during a host clock step, the FIFO restarts at a
-  higher fill and the transmit latency stays above 16 cycles until the next
-  flush (runs/u2). A trim of the fill while the lock searches is worked out
-  but not built.
-- The port budgets of the top take the lanes' register arrival from a table in
-  the top's constraints, which must be derived again whenever a clock tree of
-  either level changes.
-- The 700 ps pointer delay and phase wander of the FIFOs were simulated only
-  in unit tests kept outside the repository.
+- The top's sign-off figures and its open items stand in runs/w5 and in
+  `signoff/pending`. The detailed router leaves 36 faults at the top, 27 of
+  them shorts of top wires with the lane view's full blockage at the lanes'
+  north-edge pins (runs/r4).
+- The drop analysis of sign-off joins each hardened lane's current to its
+  grid at a few nodes at the middle of the lane, which sets the top's worst
+  drop; the grid and the bumps are described in the specification and judged
+  at the floorplan in runs/f1.
+- The port budgets of the top take the lanes' register arrival from a table
+  that `make lane-arrival` measures on the routed lane and top; the top's
+  layout is built with the table of the layout before it, and a changed table
+  calls for another pass.
+- The top's bench alone catches 25 of 30 lane mutants, where a release run
+  asks for 26; the lane's own bench catches the other three. Two lane mutants
+  survive both benches and look unreachable (runs/w4).
 - The scan shift simulation runs without cell delays: it checks the order,
   length and inversions of each chain, not its timing, which sign-off's shift
   mode covers.
+- `make signoff` has not yet run end to end from an empty build folder on the
+  upright floorplan; its steps ran one by one (runs/w4, runs/r4, runs/w5).
