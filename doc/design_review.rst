@@ -170,7 +170,8 @@ named here and has not run yet.
        the RX group east of it, each pin edge facing the lane across 2.5 um.
        New outline, lane pins, clock trees and grid.
      - floorplan check (fails on a turned SRAM and on a copied or edited
-       view, self-test in CI); top routing and whole sign-off (planned)
+       view, self-test in CI); top routed with all 48 SRAMs upright (r4);
+       whole top sign-off (w5)
    * - S5
      - serious
      - While transmit is not locked the line carried precoded zero codewords,
@@ -190,7 +191,9 @@ named here and has not run yet.
        beyond the 150 ps limit, and read data (218 ps access) fails hold.
      - Each SRAM branch carries a delay chain, sized at SS in the flow from
        the lane view's insertion delay for a 90 ps lead.
-     - offset table script; sign-off hold at SS and FF; flat timing (planned)
+     - offset table script (leads of 72.5 to 87.5 ps extracted, all 96
+       pins within 12.3 ps of intended, c2); flat timing hold +8.2 ps at FF
+       (c2); sign-off hold of the top (w5)
    * - F2
      - serious
      - The kit's Liberty charges each register file 6.2 mW from its clock pins
@@ -199,7 +202,7 @@ named here and has not run yet.
      - M5 straps at 1 um over every SRAM, each stacked to every M8 strap of
        its rail above it (over a hundred stacks a rail and group), under a
        dense M8 and M9 mesh.
-     - own drop analysis at the floorplan; sign-off ir (planned)
+     - own drop analysis at the floorplan (f1); sign-off ir of the top (w5)
    * - F3
      - serious
      - The drop fell steadily from the north strip to lane 7, so the analysis
@@ -207,8 +210,8 @@ named here and has not run yet.
      - Each bump is modelled by points on the crossings of its rail's M9 and
        M8 straps under its pad; a point between crossings has no node to
        feed. The map now repeats band by band.
-     - own drop analysis at the floorplan (every band's lane node within
-       1 mV of the others); sign-off ir (planned)
+     - own drop analysis at the floorplan (f1: every band's lane node within
+       1 mV of the others but the south edge's); sign-off ir of the top (w5)
    * - F4
      - serious
      - A reset of clk_htx alone, or an overflow, flushes the RX FIFO while the
