@@ -106,6 +106,19 @@ Causes
   wire on a VDD strap, kept the extraction from running: the ECO stage
   (flow/top/eco_reroute.tcl) routes such nets again.
 
+Two more runs looked for the cause of the 36 (not committed):
+
+* A lane with its north-edge pins 0.3 um deep in place of 84 nm (lane routed at
+  +37.9 ps setup, +7.0 ps hold at FF) left 18 faults at the same pins, same-net
+  spacing faults now rather than shorts.
+* Whole sign-off of run k (w5) then named the cause: at each of these pins the
+  top's M5 VSS strap, which stands 0.3 um west of the lanes' own M5 straps,
+  ends on the pin's track at the lane's edge. A top with its M5 straps in line
+  with the lanes' (offset 0.624 um, run l) had no fault at those pins, but its
+  detailed routing ended with 152 other faults, shorts among signal wires over
+  the RX groups (x 275 to 283 um), and extraction refused it. Run l is kept as
+  the next step, not as the layout.
+
 Routed top (run k with the ECO, commit 73956e5 and the ECO commits after it):
 die 310.0 x 436.0 um, 24,272 standard cells (2,794 um2), of which 795 hold
 buffers (67.5 um2, 2.4%). The SRAM clock pins lead their lanes' registers by
