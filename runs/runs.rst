@@ -197,3 +197,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - -
      - `c2 <c2_own_checks.rst>`_
+   * - w5
+     - top
+     - whole sign-off on the upright floorplan: FAIL on lvs and electrical, routing and ir open
+     - +97.7
+     - 0
+     - +10.8 at FF
+     - -
+     - 34 (router), 0 DRC
+     - 135,166 die, 2,794 of standard cells
+     - `w5 <w5_top_whole_signoff.rst>`_

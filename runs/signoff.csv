@@ -16,3 +16,20 @@ ifec_lane,setup_slack_ns,0.029613
 ifec_lane,synth_cells,38572
 ifec_lane,timed_endpoints,58076
 ifec_lane,wire_length_um,329681
+ifec_top,bench_decoder_occupancy_pct,69.4
+ifec_top,bench_rx_latency_cycles,15.05
+ifec_top,bench_tx_latency_cycles,12.93
+ifec_top,bench_words_per_kcycle,1000
+ifec_top,cell_area_um2,2794.39
+ifec_top,core_area_um2,135098
+ifec_top,die_area_um2,135166
+ifec_top,excepted_endpoints,1195
+ifec_top,exceptions,19
+ifec_top,hold_slack_ns,0.010768
+ifec_top,max_delays_ns,6.327
+ifec_top,period_ns,0.8889
+ifec_top,power_mw,556.102
+ifec_top,setup_slack_ns,0.09765
+ifec_top,synth_cells,5230
+ifec_top,timed_endpoints,33598
+ifec_top,wire_length_um,684474
