@@ -42,7 +42,7 @@ gone.
      - open: 2.41% VDD (16.8 mV), 2.42% VSS (17.0 mV), limit 2%
    * - power at TT
      - 610.5 mW
-     - 556.1 mW (537.1 mW of it in the register files' Liberty power)
+     - 556.1 mW (537.1 mW of it in the eight lanes and the 48 register files)
    * - DRC beyond the stock classes
      - 0
      - 0 (282 windows of 1,408)

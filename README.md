@@ -14,7 +14,12 @@ holds the lanes, 48 interleaver SRAMs and an AXI4-Lite register file.
 
 The design is **not signed off**. The lane is: its whole sign-off run in modes
 `func` and `shift` gives SIGNOFF PASS on the upright SRAM floorplan and the
-RTL of the second freeze (runs/w4). TOP_STATUS The RTL is frozen at commit
+RTL of the second freeze (runs/w4). The top is routed on that floorplan, with
+all 48 SRAMs upright from the kit's views, and its whole run (runs/w5) passes
+26 checks (setup and hold in both modes, the port constraints, clocks,
+crossings, DRC, power and the function checks) but fails on one slew and two
+LVS shorts, with routing (34 faults at the lanes' north-edge pins) and static
+IR drop (2.4%) open. The RTL is frozen at commit
 df249a1, after the PRBS31 line filler and the FIFO fill trim (runs/v1). Every
 miss stands in `signoff/pending`.
 
@@ -22,8 +27,8 @@ miss stands in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core and clk_lrx | 1.125 GHz, setup at SS with 5% OCV, 27 ps uncertainty | lane +29.6 ps in func, +94.8 ps in shift, TNS 0 (sign-off); TOP_SETUP | runs/w4, TOP_RUN |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane +6.6 ps at FF, +27.3 ps at SS (sign-off, both modes); TOP_HOLD | runs/w4, TOP_RUN |
+| clk_core and clk_lrx | 1.125 GHz, setup at SS with 5% OCV, 27 ps uncertainty | lane +29.6 ps in func, +94.8 ps in shift, TNS 0 (sign-off); top +97.7 ps in func, +248.4 ps in shift (sign-off); flat across both levels +28.2 ps in func, +57.8 ps in shift | runs/w4, runs/w5, runs/c2 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +6.6 ps at FF, +27.3 ps at SS (sign-off, both modes); top +10.8 ps at FF, +35.0 ps at SS (sign-off); flat +8.2 ps at FF in both modes | runs/w4, runs/w5, runs/c2 |
 | Throughput | 1,000 words per 1,000 cycles, every lane and port | 1,000 | bench `test=workload` |
 | Transmit latency beyond the branch delay | 16 clk_core cycles | 12.93 (worst over eight lanes at eight clock phases); 11.67 after `rst_hrx_n` during a clk_hrx step; 15.07 worst of a lane sweep of restarts during clock steps | bench `test=workload`, lane bench `test=restarts`, runs/v1 |
 | Receive latency beyond the branch delay | 18 clk_lrx cycles | 15.05; 14.36 after `rst_htx_n` during a clk_htx phase step; 16.87 worst of the lane sweep | bench `test=workload`, lane bench `test=restarts`, runs/v1 |
@@ -37,7 +42,7 @@ miss stands in `signoff/pending`.
 | Skew | 100 ps per domain, offset pins aside | 62.8 ps (clk_cfg), 22.9 ps (clk_core), lanes' clocks 12 ps or less | runs/c2 |
 | SRAM clock offsets | 150 ps, extracted within 15 ps of the intended | leads of 72.5 to 87.5 ps, all 96 pins within 12.3 ps | runs/c2 |
 | Hold buffers | under 10% of cell area | lane 2.9%, top 2.4% | runs/c2 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.60%; TOP_IR | runs/w4, runs/f1, TOP_RUN |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.60%; top 2.41% on VDD, 2.42% on VSS at 556 mW, **fails** (was 44.9%) | runs/w4, runs/f1, runs/w5 |
 | Die | 54% starting utilization gives 310.0 x 435.4 um | 310.0 x 436.0 um (135,166 um2) | doc/specification.rst |
 
 Figures come from the runs named and the commits their records give. Latency
@@ -99,10 +104,10 @@ content of its inputs changes.
 
 ## Known weaknesses
 
-- The top's sign-off figures and its open items stand in runs/w5 and in
-  `signoff/pending`. The detailed router leaves 36 faults at the top, 27 of
-  them shorts of top wires with the lane view's full blockage at the lanes'
-  north-edge pins (runs/r4).
+- The top's routing leaves 34 faults and two LVS shorts, all at lanes'
+  north-edge pins under the ends of the top's M5 VSS straps, which stand
+  0.3 um out of line with the lanes' own (runs/w5, runs/r4). One net in the
+  north-east corner is over the slew limit (0.459 ns against 0.32 ns).
 - The drop analysis of sign-off joins each hardened lane's current to its
   grid at a few nodes at the middle of the lane, which sets the top's worst
   drop; the grid and the bumps are described in the specification and judged
