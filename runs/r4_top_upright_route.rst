@@ -122,4 +122,4 @@ Two more runs looked for the cause of the 36 (not committed):
 Routed top (run k with the ECO, commit 73956e5 and the ECO commits after it):
 die 310.0 x 436.0 um, 24,272 standard cells (2,794 um2), of which 795 hold
 buffers (67.5 um2, 2.4%). The SRAM clock pins lead their lanes' registers by
-82 to 97 ps at SS. Not yet judged by sign-off when this record was written.
+82 to 97 ps at SS. Its whole sign-off run is w5.
