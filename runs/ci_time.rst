@@ -128,3 +128,8 @@ showed the failure path. Both function steps failed with the end of their logs
 printed, the other 13 passed, and the run ended with ``13 passed, 2 failed``
 and exit status 1. A step left out because a step it needs failed was seen
 only in a trial by hand.
+
+A later run of ``.ci/run`` on a clean clone of commit 34d44a0, with the top's
+whole sign-off finished and little else on the machine, passed all 15 steps
+in 1,132 s (18.9 minutes): lane-function 454 s, top-function 1,132 s, the
+rest beside them.
