@@ -159,6 +159,8 @@ views: lane-views top-views
 -include scripts/checks.mk
 -include scripts/arrival.mk
 -include scripts/views.mk
+-include tools/eco1.mk
+-include eco/eco1.mk
 
 clean:
 	rm -rf $(BUILD)/*
