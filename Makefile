@@ -19,6 +19,7 @@ help:
 	@echo "make early            early sign-off of both levels"
 	@echo "make ci               what CI runs"
 	@echo "make signoff          rebuild both levels to GDS, run sign-off and the own checks"
+	@echo "make prerequisites    commands, flow and Python modules that make signoff needs"
 	@echo "make views            hand-off views of both levels"
 	@echo "make views-qa         pins, units, corners and the top's port arcs of the views"
 	@echo "make views-commit     copy the built LEF and Liberty of both levels into views/"
@@ -91,24 +92,26 @@ ci:
 # the top's layout, the top's sign-off after the lane's (whose power and verdict it reads), and
 # flat timing and the checks that read it after both layouts and the lane's extraction. A failed
 # step stops only those that need it, and the run ends with the list of the steps that failed.
+# Every step needs the first, which checks the prerequisites within seconds.
 LANE_SIGNOFF_OUT = $(BUILD)/signoff/ifec_lane
 TOP_SIGNOFF_OUT = $(BUILD)/signoff/ifec_top
 LANE_BUILD = lane-synth lane-final lane-views
 TOP_BUILD = top-layout top-views top-routed-picture lane-arrival
 SIGNOFF_BUILD = $(LANE_BUILD) top-synth $(TOP_BUILD)
-SIGNOFF_STEPS = lane-build top-synth top-build lane-signoff top-signoff flat-timing targets-check offset-table \
-	checks-self-test lane-arrival-self-test scan-shift ir-own ir-own-self-test fourstate \
+SIGNOFF_STEPS = prerequisites prerequisites-self-test lane-build top-synth top-build lane-signoff top-signoff \
+	flat-timing targets-check offset-table checks-self-test lane-arrival-self-test scan-shift ir-own ir-own-self-test fourstate \
 	fourstate-top bench-figures views-qa views-qa-self-test views-checksums
 SIGNOFF_THREADS ?= 15
-SIGNOFF_STEP_THREADS = lane-build:8 top-synth:4 top-build:8 lane-signoff:6 top-signoff:10 flat-timing:1 \
-	targets-check:1 offset-table:1 checks-self-test:1 lane-arrival-self-test:1 \
+SIGNOFF_STEP_THREADS = prerequisites:1 prerequisites-self-test:1 lane-build:8 top-synth:4 top-build:8 \
+	lane-signoff:6 top-signoff:10 flat-timing:1 targets-check:1 offset-table:1 checks-self-test:1 lane-arrival-self-test:1 \
 	scan-shift:1 ir-own:2 ir-own-self-test:2 fourstate:2 fourstate-top:2 bench-figures:2 \
 	views-qa:2 views-qa-self-test:1 views-checksums:1
 SIGNOFF_NEEDS = top-build:lane-build,top-synth lane-signoff:lane-build top-signoff:top-build,lane-signoff \
 	flat-timing:lane-signoff,top-build targets-check:flat-timing offset-table:flat-timing \
 	checks-self-test:flat-timing lane-arrival-self-test:top-build \
 	scan-shift:lane-signoff,top-build ir-own:lane-signoff,top-build ir-own-self-test:lane-signoff,top-build \
-	views-qa:lane-signoff,top-build views-qa-self-test:views-qa views-checksums:top-build
+	views-qa:lane-signoff,top-build views-qa-self-test:views-qa views-checksums:top-build \
+	$(addsuffix :prerequisites,$(filter-out prerequisites,$(SIGNOFF_STEPS)))
 
 .PHONY: signoff signoff-build lane-build top-build lane-signoff top-signoff top-layout views
 
@@ -159,6 +162,9 @@ views: lane-views top-views
 -include scripts/checks.mk
 -include scripts/arrival.mk
 -include scripts/views.mk
+# without the dash, so that a lost list stops make rather than shortening the check
+include tools/prerequisites.mk
+include scripts/prerequisites.mk
 
 clean:
 	rm -rf $(BUILD)/*

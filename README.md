@@ -76,8 +76,9 @@ failed`. The top's mutants set the run's length, 14 to 25 minutes
 
     make signoff
 
-rebuilds both levels from synthesis to GDS and their hand-off views, runs the
-whole sign-off of each level, then the project's own checks: flat timing
+checks its prerequisites first, then rebuilds both levels from synthesis to GDS
+and their hand-off views, runs the whole sign-off of each level, then the
+project's own checks: flat timing
 across the hierarchy in both modes, the targets that sign-off does not measure
 (SLVT share, hold-buffer area, utilization, channels, insertion delay, skew),
 the SRAM clock offset table and its hand-off copy, the scan shift through
@@ -85,7 +86,14 @@ every chain, the own static drop analysis of the top, the QA of the hand-off
 views with their checksums, the four-state runs and the bench figures.
 `SIGNOFF_FLAGS` passes options such as `--record` or `--release` to the two
 whole sign-off runs.
-Its steps run side by side within 15 threads: the lane's sign-off beside the
+The first step, `make prerequisites`, takes a few seconds. It looks for every
+command that the steps call, for `$FLOW_HOME` with its asap7 platform, and for
+every module that each Python script imports, under the interpreter that runs
+that script (SciPy under `/usr/bin/python3`, for example). It names whatever
+is missing, and no other step starts unless it passes.
+`make prerequisites-self-test` shows it failing on a made-up command, path,
+module and interpreter.
+The steps of `make signoff` run side by side within 15 threads: the lane's sign-off beside the
 top's layout, the top's sign-off once the lane's has passed, since it reads
 the lane's power and verdict. `make views` writes the hand-off views (GDS,
 LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) of both levels from the
@@ -93,7 +101,9 @@ routed databases, `make views-qa` checks them (pins, units, corners and the
 top's port arcs against flat timing), and `make views-commit` copies the LEF
 and Liberty of both levels into `views/`, where sign-off's rebuilt check holds
 them equal to the built ones. Each stage of the build starts again only when
-the content of its inputs changes.
+the content of its inputs changes. Both GDS files are written with zero dates
+in their library and structure headers, so two builds from the same database
+give the same sha256 (`make views-checksums`).
 
 | Folder | Contents |
 |---|---|
