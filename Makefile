@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 # extra options of the whole sign-off runs, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-.PHONY: help model cases lint designs signoff-lock lane-function top-function signoff-function \
+.PHONY: help model cases lint designs signoff-lock lane-function top-function signoff-function eco1-function \
 	lane-early top-early early ci clean
 
 help:
@@ -58,6 +58,13 @@ lane-function:
 top-function:
 	$(SIGNOFF) run signoff/ifec_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ifec_top.function
 
+# ECO 1: the patched design's lock, design and bench checks; its mutants and coverage run in the
+# whole sign-off
+ECO1_FUNCTION_CHECKS ?= lock,design,bench
+
+eco1-function: eco1-tree
+	$(SIGNOFF) run signoff/ifec_top_eco1.toml -j $(SIGNOFF_CORES) --only $(ECO1_FUNCTION_CHECKS) --out $(BUILD)/signoff/ifec_top_eco1.function
+
 signoff-function: signoff-lock lane-function top-function
 
 # constraints and taps before routing: the lane on its first global placement,
@@ -76,10 +83,11 @@ early: lane-early top-early
 # count from CI_STEP_THREADS (synthesis and equivalence keep their own 4). The top's function
 # checks start first with most threads, since their mutants take longest.
 CI_STEPS = top-function model fourstate fourstate-top bench-figures fifo-unit fifo-unit-fault signoff-lock \
-	lane-synth lane-gpl-ci lane-gpl-equivalence lane-early top-synth top-early lane-function
+	lane-synth lane-gpl-ci lane-gpl-equivalence lane-early top-synth top-early lane-function eco1-function
 CI_THREADS ?= 15
 CI_STEP_THREADS = top-function:11 lane-function:4 fourstate:2 fourstate-top:2 bench-figures:2 fifo-unit:2 \
-	fifo-unit-fault:2 lane-synth:4 lane-gpl-ci:4 lane-gpl-equivalence:4 lane-early:4 top-synth:4 top-early:4
+	fifo-unit-fault:2 lane-synth:4 lane-gpl-ci:4 lane-gpl-equivalence:4 lane-early:4 top-synth:4 top-early:4 \
+	eco1-function:2
 
 # steps that start once the named ones have passed
 CI_NEEDS = lane-gpl-ci:lane-synth lane-gpl-equivalence:lane-gpl-ci lane-early:lane-gpl-ci top-early:top-synth

@@ -15,7 +15,7 @@ FLAT_PATHS ?= 20
 # final databases
 LANE_FINAL ?= build/lane/pnr/results/asap7/ifec_lane/base
 TOP_FINAL ?= build/top/pnr/results/asap7/ifec_top/routed
-LANE_SIGNOFF ?= build/signoff/lane_whole
+LANE_SIGNOFF ?= build/signoff/ifec_lane
 
 # Flat timing takes the lane as sign-off exported and extracted it, one SPEF a corner. The top is
 # taken from its routed results until its own sign-off run writes the same.

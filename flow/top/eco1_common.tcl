@@ -106,9 +106,10 @@ proc nearest_copy { net inverted place } {
 }
 
 # ECO areas: the rows beside the register file's flops that the new logic
-# joins. Those are the north strip, the rows above lane 0's RX group where
-# most read-data flops stand, and the rows above lane 1's RX group where
-# release 1.0 placed the other read-data flops, clear of the port column.
+# joins. Those are the north strip and the rows above lane 0's RX group, and
+# for the gates that drive read-data flops alone, the rows above lane 1's RX
+# group, where release 1.0 placed nine of them. The rows there lie along the
+# SRAMs' pin edges, where routing is crowded, so nothing else goes there.
 proc eco_areas { } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set top [[[ord::get_db_block] getCoreArea] yMax]
@@ -118,6 +119,12 @@ proc eco_areas { } {
       [expr {$y1 == 0 ? $top : round($y1 * $dbu)}]]
   }
   return $areas
+}
+
+# cells that ECO 1 added: its logic, flops and clock gate, and its repairs'
+# buffers, which are renamed eco1_* as soon as they are made
+proc eco_cell { inst } {
+  return [regexp {^(eco1_|u_regs\.lock_lost|u_regs\.lock_seen_previous|u_regs\.u_lock_lost_gate)} [$inst getName]]
 }
 
 proc is_filler { inst } {
@@ -184,15 +191,23 @@ proc snap_y { y } { return [expr {int($y / 270) * 270}] }
 
 # centre of the placed cells that share a signal net with this one, leaving
 # out nets of many pins such as the reset
-proc centre_of_pins { inst } {
+proc touched_flop { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
       foreach other [[$iterm getNet] getITerms] {
         if { [[$other getMTerm] getName] eq "D" && [dict exists $::start_status [[$other getInst] getName]] } {
-          return [centre_of [list [$other getInst]]]
+          return [$other getInst]
         }
       }
     }
+  }
+  return ""
+}
+
+proc centre_of_pins { inst } {
+  set flop [touched_flop $inst]
+  if { $flop ne "" } {
+    return [centre_of [list $flop]]
   }
   set others {}
   foreach iterm [$inst getITerms] {
@@ -358,15 +373,79 @@ proc stitch_chain { previous sticky anchor } {
   $next_pin disconnect
   $next_pin connect $from
   puts "Scan: [llength $order] flops between [$first getName] and [[$next_pin getInst] getName]"
+  set ::chain_last [chain_end [$next_pin getInst]]
   return [list [[$first findITerm QN] getNet] $from]
 }
 
+# last flop of a chain, along QN to SI through buffers and inverters
+proc chain_end { flop } {
+  set seen [dict create]
+  while { 1 } {
+    set next ""
+    set nets [list [[$flop findITerm QN] getNet]]
+    while { [llength $nets] > 0 && $next eq "" } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] eq "SI" } {
+          set next $inst
+          break
+        }
+        if { [$iterm isInputSignal] && [regexp {^(BUF|HB\d|INV)} [[$inst getMaster] getName]] } {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] } {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if { $next eq "" || [dict exists $seen [$next getName]] } {
+      return $flop
+    }
+    dict set seen [$next getName] 1
+    set flop $next
+  }
+}
+
+# The flow's chain report, with the chain that took the new flops longer by their number.
+proc write_chain_report { from to added } {
+  set input [open $from]
+  set lines [split [string trimright [read $input] \n] \n]
+  close $input
+  set output [open $to w]
+  set found 0
+  foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    if { [llength $fields] == 5 && [lindex $fields 4] eq [$::chain_last getName] } {
+      regexp {^(\S+ \S+ )(\d+)( .*)$} $line -> head count tail
+      set line "$head[expr {$count + $added}]$tail"
+      incr found
+    }
+    puts $output $line
+  }
+  close $output
+  if { $found != 1 } {
+    utl::error FLW 916 "The chain that ends at [$::chain_last getName] is in $from $found times."
+  }
+  puts "Chain report: the chain ending at [$::chain_last getName] is $added flops longer"
+}
+
+# A second call goes on from the first one's wires, where the first stops with
+# faults left round the SRAM pin edges.
 proc route_and_fill { report } {
   set_thread_count $::env(NUM_CORES)
-  detailed_route -output_drc $report -verbose 1
-  set drc [open $report]
-  set faults [regexp -all {violation type:} [read $drc]]
-  close $drc
+  for {set call 1} {$call <= 2} {incr call} {
+    detailed_route -output_drc $report -verbose 1
+    set drc [open $report]
+    set faults [regexp -all {violation type:} [read $drc]]
+    close $drc
+    puts "Router faults after call $call: $faults"
+    if { $faults == 0 } {
+      break
+    }
+  }
   puts "Router faults after the ECO: $faults"
   if { $faults > 0 } {
     utl::error FLW 915 "$faults router faults after the ECO."

@@ -148,7 +148,8 @@ puts "ECO cells made: [llength $new_cells] ([llength $logic] logic, 32 flops, 1 
 set areas [eco_areas]
 for {set round 0} {$round < 3} {incr round} {
   foreach inst $new_cells {
-    lassign [clamped [centre_of_pins $inst] $areas] x y
+    set allowed [expr {[touched_flop $inst] eq "" ? [lrange $areas 0 1] : $areas}]
+    lassign [clamped [centre_of_pins $inst] $allowed] x y
     $inst setLocation [snap_x $x] [snap_y $y]
     $inst setPlacementStatus PLACED
   }
@@ -163,6 +164,8 @@ report_displacement $new_cells $dbu
 connect_clocks $previous $gate
 connect_scan_enables [concat $previous $sticky [list $gate]]
 set chain_nets [stitch_chain $previous $sticky $::anchor]
+write_chain_report [file join $::env(REPORTS_DIR) .. routed scan_chains.txt] \
+  [file join $::env(REPORTS_DIR) scan_chains.txt] [expr {[llength $previous] + [llength $sticky]}]
 
 # routes of the touched nets
 set touched [dict create]

@@ -27,11 +27,18 @@ foreach corner $::env(CORNERS) {
 foreach inst [$block getInsts] {
   dict set ::start_status [$inst getName] [$inst getPlacementStatus]
   dict set ::start_master [$inst getName] [[$inst getMaster] getName]
-  if { [$inst getPlacementStatus] eq "PLACED" } {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![eco_cell $inst] } {
     $inst setPlacementStatus LOCKED
   }
 }
 report_eco_timing "Before the repair"
+
+# Only buffers are added: the 1.0 cells may not change size.
+foreach inst [$block getInsts] {
+  if { ![eco_cell $inst] && ![is_filler $inst] } {
+    $inst setDoNotTouch 1
+  }
+}
 
 # endpoints under the hold target, with filler taken out around each
 set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
@@ -50,14 +57,14 @@ foreach path $short {
   set freed_area [expr {$freed_area + $freed}]
 }
 puts [format "Filler taken out around them: %d cells, %.2f um2" $freed_count $freed_area]
-
-# Buffers only: the 1.0 cells may not change size.
+repair_timing -hold -hold_margin $hold_target -setup_margin 0 -max_buffer_percent 1 -verbose
+set buffers 0
 foreach inst [$block getInsts] {
-  if { [dict exists $::start_status [$inst getName]] && ![is_filler $inst] } {
-    $inst setDoNotTouch 1
+  if { ![dict exists $::start_status [$inst getName]] && ![is_filler $inst] } {
+    $inst rename [format "eco1_hold_%d" [incr buffers]]
   }
 }
-repair_timing -hold -hold_margin $hold_target -setup_margin 0 -max_buffer_percent 1 -verbose
+puts "Hold buffers added: $buffers"
 detailed_placement
 check_placement -verbose
 
@@ -65,14 +72,14 @@ set added {}
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $::start_status $name] } {
+  if { ![eco_cell $inst] } {
     $inst setDoNotTouch 0
     if { [[$inst getMaster] getName] ne [dict get $::start_master $name] } {
       utl::error FLW 920 "$name changed from [dict get $::start_master $name] to [[$inst getMaster] getName]."
     }
     continue
   }
-  if { [is_filler $inst] } {
+  if { [is_filler $inst] || [dict exists $::start_status $name] } {
     continue
   }
   lappend added $inst
@@ -83,7 +90,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Hold buffers added: [llength $added]"
+puts "Cells added by the repair: [llength $added]"
 if { [llength $added] > 0 } {
   report_displacement $added $dbu
   global_route -start_incremental
