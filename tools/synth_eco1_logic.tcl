@@ -10,9 +10,12 @@ source tools/synth_setup.tcl
 read_rtl -top ifec_eco1_logic [list $source]
 link_design ifec_eco1_logic
 
-# One virtual clock at clk_cfg's period, so that the logic is mapped for delay.
+# One virtual clock at clk_cfg's period, so that the logic is mapped for delay. The read
+# address and the old read-data terms arrive late in the cycle on the routed top, after the
+# port budget and the read mux.
 create_clock -name clk_cfg -period 1777.8
 set_input_delay 900 -clock clk_cfg [all_inputs]
+set_input_delay 1300 -clock clk_cfg [get_ports {read_address* read_data_next* read_response_next}]
 set_output_delay 300 -clock clk_cfg [all_outputs]
 
 synthesize
