@@ -1,8 +1,9 @@
 emei-ifec interface
 ===================
 
-This is what is seen at the ports and registers of both levels. The data
-format, the locks, the decoder and the reset rules are in the specification.
+This is what is seen at the ports and registers of both levels in release
+1.1. The data format, the locks, the decoder and the reset rules are in the
+specification.
 
 Top level ports
 ---------------
@@ -249,8 +250,8 @@ apply after ``rst_cfg_n``.
    * - 0x000
      - ``IDENT``
      - RO
-     - 0x1FEC0001
-     - block identifier
+     - 0x1FEC0002
+     - block identifier, revision 2
    * - 0x004
      - ``CONFIG``
      - RO
@@ -278,6 +279,12 @@ apply after ``rst_cfg_n``.
      - [7:0] TX overflow, [15:8] TX underflow, [23:16] RX overflow,
        [31:24] RX underflow; sticky, set by each toggle of the lane's output
        except while the toggle's own domain is in reset
+   * - 0x018
+     - ``LOCK_LOST``
+     - W1C
+     - 0
+     - [7:0] TX lock lost of lane i, [15:8] RX lock lost of lane i; sticky,
+       set by each fall of the matching bit of ``LOCK_STATUS``
    * - 0x100 + 8i
      - ``CORRECTED[i]``
      - RO, write clears
@@ -291,11 +298,42 @@ apply after ``rst_cfg_n``.
 
 Unused bits read as 0. A read or write of an address not in the map gets
 SLVERR, reads return 0, and writes change nothing. Writes to RO registers are
-ignored with OKAY. ``WSTRB`` selects bytes for ``TX_ENABLE``, ``RX_ENABLE`` and
-``FIFO_ERRORS``; a counter is cleared by a write with any strobe bit set.
+ignored with OKAY. ``WSTRB`` selects bytes for ``TX_ENABLE``, ``RX_ENABLE``,
+``FIFO_ERRORS`` and ``LOCK_LOST``; a counter is cleared by a write with any
+strobe bit set.
 
 The counters saturate at 0xFFFFFFFF. A count is delayed by about six clk_cfg
 cycles between the decoder and the counter (synchronizer and sampling).
+
+Lock loss
+~~~~~~~~~
+
+``LOCK_LOST`` tells software that a lock was lost since it last looked, even
+when the lane has locked again by the time ``LOCK_STATUS`` is read. A bit is
+set in the clk_cfg cycle after the matching synchronized bit of
+``LOCK_STATUS`` falls, whatever the cause: lost markers, a FIFO flush, a lane
+reset or a cleared enable. The bit then stays set through the relock until
+software writes a 1 to it. A W1C works as for ``FIFO_ERRORS``. A 1 with
+``WSTRB[0]`` clears a bit of [7:0], a 1 with ``WSTRB[1]`` a bit of [15:8], and
+``WSTRB[3:2]`` clear nothing. A byte store that the interconnect copies onto
+all four byte lanes (0xFFFFFFFF with one strobe bit) therefore clears only its
+own byte.
+
+For example, a receive relock on lane 3 reads as ``LOCK_STATUS`` bit 11 low
+for a while and then high again. Once it is back, ``LOCK_LOST`` still reads
+0x00000800, and a write of 0x00000800 with ``WSTRB`` 0010 clears it.
+
+Every lane reset and enable in the table under `Lane resets and enables at
+the ports`_ that makes a bit of ``LOCK_STATUS`` fall sets the matching bit of
+``LOCK_LOST``, and one that leaves ``LOCK_STATUS`` alone (``rst_htx_n``)
+sets nothing. A rise of ``LOCK_STATUS`` never sets a bit.
+
+The lock synchronizers are reset with clk_cfg (``rst_cfg_n``), so their
+outputs stay low through a clk_cfg reset and rise two cycles after it ends.
+Neither edge of that reset counts as a fall. ``rst_cfg_n`` clears every bit
+of ``LOCK_LOST``, and the first synchronized sample after it sets nothing. A
+read in the first cycle after ``rst_cfg_n`` rises returns 0, and so does one
+after the locks are back.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -404,6 +442,12 @@ Requests that meet
    * - A ``FIFO_ERRORS`` write of 1 and a new error on the same bit in the same
        cycle
      - the bit stays set
+   * - A ``LOCK_LOST`` write of 1 and a fall of the matching lock bit in the
+       same cycle
+     - the bit stays set, and a write one cycle later clears it
+   * - A ``LOCK_LOST`` read in the cycle in which a lock bit falls
+     - the read returns the value from before the fall, and the bit reads
+       set from the next cycle on
    * - An SRAM read and write of one entry in the same cycle
      - never happens: a branch of delay D uses D + 1 entries; the SRAM model
        flags it as an error and returns unknown data
@@ -413,3 +457,16 @@ Requests that meet
    * - A clk_cfg reset while counts are moving
      - counters return to 0, the first synchronized sample after reset is the
        baseline, and nothing is counted for it
+   * - A clk_cfg reset while a lane is locked
+     - ``LOCK_LOST`` returns to 0, ``LOCK_STATUS`` reads the lock again two
+       cycles after the reset, and no bit of ``LOCK_LOST`` is set by either
+       edge
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is ECO 1 of the register file. Address 0x018 was unmapped in
+release 1.0, so reads and writes there got SLVERR and reads returned 0. It now
+holds ``LOCK_LOST`` and answers OKAY to reads and writes. ``IDENT`` reads
+0x1FEC0002 instead of 0x1FEC0001. Nothing else has changed at the ports or
+in the register map.

@@ -11,7 +11,9 @@ receive it reverses every step, and uses the receiver's low-confidence flags to
 correct two-bit errors that a single-error code alone could not.
 
 The block is built in ASAP7. Setup is signed off at SS (0.63 V, 100 C) and hold
-at SS and FF, at 1.125 GHz on the core and line clocks.
+at SS and FF, at 1.125 GHz on the core and line clocks. This describes release
+1.1, which is release 1.0 with ECO 1 of the register file (see `Changes from
+release 1.0`_).
 
 Levels
 ------
@@ -363,6 +365,19 @@ samples them in the clk_cfg domain and accumulates them into 32-bit counters
 per lane: the corrected counter holds the sum over both decoders, and so does
 the uncorrectable counter. Clean codewords are not counted.
 
+Lock status and lock loss
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's ``tx_lock`` and ``rx_lock`` pass a two-flop synchronizer on clk_cfg
+in the channel above the lane, and the synchronized bits are ``LOCK_STATUS``.
+The register file also keeps the previous synchronized value of each bit, and a
+bit that was high and is now low is a fall. Each fall sets the lane's sticky
+bit of ``LOCK_LOST`` at the end of that cycle, so a read sees it from the next
+cycle on. Software clears a bit with a W1C. When a fall and a clear of the same
+bit meet in one cycle, the fall wins, because a lock loss that software has not
+yet read must not be lost. The synchronizers and the previous values are reset
+by ``rst_cfg_n``, so a clk_cfg reset makes no fall at either edge.
+
 FIFOs
 -----
 
@@ -512,8 +527,10 @@ these effects:
      - RX FIFO read side; the RX FIFO flushes; ``htx_valid`` is low
    * - ``rst_cfg_n`` (top)
      - register file: enables return to 1, counters to 0, sticky status bits
-       to 0; the previous samples of every count load the first synchronized
-       value without counting; every AXI4-Lite ready is low during reset
+       (``FIFO_ERRORS`` and ``LOCK_LOST``) to 0; the previous samples of every
+       count load the first synchronized value without counting; the lock
+       synchronizers read low and rise two cycles after the reset, which sets
+       no bit of ``LOCK_LOST``; every AXI4-Lite ready is low during reset
 
 No port accepts a transfer while the logic behind it is in reset. An AXI4-Lite
 access presented in the first cycle after a reset ends waits until the port's
@@ -912,9 +929,10 @@ RTL freeze
 The RTL was first frozen at commit 52235cb. The revised plan then asked for two
 changes, the PRBS31 line filler and the fill trim after every FIFO start, whose
 reasons are recorded in runs/v1. The RTL is frozen again at commit df249a1,
-the last commit that changed ``rtl/``. From the freeze on, an RTL change needs
-a reason from a report, a review or a failing test, and is recorded in the run
-records with that reason.
+the last commit that changed ``rtl/`` before release 1.0. From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded in the run records with that reason. ECO 1 changes the register file
+alone.
 
 The outline is fixed with the RTL. The lane's synthesized cell area of
 6,134 um2 at the starting utilization of 54% gives a core of 233.8 x 48.6 um
@@ -936,3 +954,12 @@ Interfaces
 
 Ports, registers and the outcome of colliding requests are given in the
 interface description.
+
+Changes from release 1.0
+------------------------
+
+ECO 1 adds the sticky lock-loss register ``LOCK_LOST`` at 0x018, where release
+1.0 answered SLVERR, and raises the revision in ``IDENT`` from 1 to 2
+(0x1FEC0002). Its bits are set by falls of ``LOCK_STATUS`` as described under
+`Lock status and lock loss`_. The datapath, the lanes, the other registers and
+the ports are unchanged.
