@@ -8,8 +8,10 @@ reading of the plan added S1, and the project's own work S2 and S3. The plan
 was then revised (upright SRAMs beside each lane, line filler, restart trim),
 with S4 and S5 from that reading, and a reviewer who had no part in the
 revision reported F1 to F6. The records of the first whole sign-off of both
-levels (w6, w7) gave C1 to C4. The table keeps each finding, the fix now in the
-specification, and the test or run that covers it. A test marked "planned" is
+levels (w6, w7) gave C1 to C4. The plan of ECO 1 had one review of its own,
+by a reviewer who had no part in the change, which gave E1 to E3. The table
+keeps each finding, the fix now in the specification, and the test or run that
+covers it. A test marked "planned" is
 named here and has not run yet.
 
 .. list-table::
@@ -287,3 +289,35 @@ named here and has not run yet.
        point from 54%, and the top flow stops on another die.
      - lane and top floorplans (the stop seen on a lane 237 um wide and on a
        die 54 nm narrower)
+   * - E1
+     - medium
+     - A W1C of ``LOCK_LOST`` that clears on any written 1, whatever WSTRB:
+       a byte store of 0xFF meant for lane 5's TX bit, which an interconnect
+       copies onto all byte lanes with WSTRB 0001, also clears lane 2's RX bit
+       before software has read it.
+     - A 1 clears a bit only where its byte strobe is set, as in
+       ``FIFO_ERRORS``.
+     - bench run ``test=resets``: W1C with each single strobe while bits of
+       the other byte are set, 0xFFFFFFFF with one strobe among them, and the
+       upper strobes clearing nothing (e2)
+   * - E2
+     - medium
+     - The routed start has filler in every free site, so the ECO's cells
+       overlap filler, and deleting that filler removes 1.0 instances.
+     - The ECO stage takes out the filler only where its cells go and places
+       filler again after routing. The frozen check leaves filler out of its
+       comparison and fails an ``except`` entry that matches no change, so
+       the ``[frozen]`` table names none, and says why.
+     - the ECO configuration's frozen (placement 0 changes, no start cell
+       moved or removed), placement and drc checks (e1, w9)
+   * - E3
+     - low
+     - One added OR term a read-data flop leaves ``IDENT`` bit 0 set
+       (0x1FEC0003), and a term that bypasses the synchronous reset loads a 1
+       into a read-data flop in the first reset cycle, where the patched RTL
+       loads 0.
+     - The ECO rebuilds each touched flop's D logic to match the patched RTL:
+       a mask of bit 0 at 0x000, every new term gated by the reset, masks at
+       0x018 for the response flops. Equivalence is the judge.
+     - the equivalence checker and sign-off's equiv of the ECO netlist against
+       the patched RTL; the bench's read of ``IDENT`` (e1, w9)

@@ -949,6 +949,70 @@ that core (54.00% for the netlist of the freeze) and stops when it is more than
 half a point from 54%. The top flow stops when the lane view or the bands give
 a die other than 309.960 x 436.192 um (135,202 um2).
 
+ECO 1 on the routed top
+-----------------------
+
+ECO 1 is made on release 1.0's routed top as a functional ECO, so that
+integration keeps the layout it has placed. The RTL change stands as a patch in
+``eco/`` and is applied to a copy of the tree; ``rtl/`` and the 1.0 flow build
+release 1.0 unchanged. The ECO stage starts from 1.0's final database and
+changes it as follows.
+
+* The register file's flops are found by their names. The added logic is
+  mapped from its own source (``eco/eco1_logic.sv``): the address decodes, the
+  falls, the next state of the sticky bits, the terms of the read data and the
+  masks of the responses. Every added term carries the synchronous reset that
+  the D logic of the touched flops already has, because the kit's scan flops
+  have no reset pin. ``IDENT`` bit 0 gets a mask at 0x000 and bit 1 a term, and
+  the response flops get a mask at 0x018, so that the netlist equals the
+  patched RTL rather than adding an OR term to the old value.
+* The 16 history flops, the 16 sticky flops and the clock gate are scan flops
+  and an ICG. The flops join the register file's clk_cfg chain at its link
+  nearest to them, the history flops first, so that chain grows from 511 to
+  543 flops. The history flops and the gate hang on leaf nets of the clk_cfg
+  tree that already clock the register file, at most six new pins a leaf.
+* A gate that drives the D pin of a read-data flop stands beside that flop.
+  The other cells stand in the north strip or above lane 0's RX group. The
+  filler is taken out only where the new cells go, the legalizer moves only
+  the new cells, and filler is placed again after routing. No cell of 1.0
+  moves, changes size or is removed.
+* Only the nets whose pins changed are routed again, by incremental global
+  routing and detailed routing. The added gates are sized for their wires, and
+  hold is repaired at FF with buffers put in beside each endpoint, into sites
+  freed of filler there.
+
+The goals of the ECO's sign-off bound the frozen check's figures. They follow
+from the change, not from a layout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+   * - cells added
+     - 33 sequential cells; about 150 gates of logic (three 12-bit address
+       compares of about 4 gates each, 16 falls, 16 next states of the history
+       flops, 16 of the sticky flops with their clear masks, 18 read-data terms,
+       two response masks and up to one inverter for each of the 50 flop
+       outputs it reads, since the scan flops give QN); up to one hold buffer
+       for each of the 33 new paths and the scan links and 8 for the register
+       file's thinnest 1.0 paths; up to 10 repeaters
+     - at most 240
+   * - cells removed
+     - none: every 1.0 cell keeps its place, and filler is not counted
+     - 0
+   * - cells resized
+     - none of 1.0's cells
+     - 0
+   * - nets rerouted
+     - the 1.0 nets that the new pins join: 12 read-address and 12
+       write-address bits, 3 handshake flops, 16 write-data and 2 strobe
+       bits, 16 lock bits, the reset, 18 old D nets, up to 4 clock leaves and
+       5 scan enables, one chain link and up to 8 nets split by hold buffers,
+       about 100; as many again for the router's moves of neighbouring wires
+     - at most 200
+
 Interfaces
 ----------
 

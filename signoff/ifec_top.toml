@@ -118,8 +118,10 @@ name = ["scan_*"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# VDD and VSS bumps in pairs on a 50 um grid, each rail's bump fed at three points of its M9 strap
-# under the pad.
+# One row of bumps a band at its lane's mid-height, 56 a rail: a site every 45 um from the lane's
+# centre, with a VDD bump 11.25 um west and a VSS bump 11.25 um east of it, mirrored about the middle
+# of the stack. Each 16 um pad feeds its rail at every crossing of the M9 and M8 straps under it,
+# four by three points.
 [power]
 # bump sources, written by scripts/bump_sources.py from the lanes' placement; do not edit
 sources.VDD = [

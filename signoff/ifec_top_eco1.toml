@@ -41,14 +41,14 @@ stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
 
 # ECO 1 is a functional ECO on release 1.0's routed top. Ports, pins and their
-# order, the outline and the place of every 1.0 cell stay as they are. Filler
-# is taken out where the new cells go and placed again after routing, so it
-# is the one kind of 1.0 cell that may be removed or added.
+# order, the outline and the place of every 1.0 cell stay as they are. Filler is
+# taken out under the ECO's cells and placed again after routing; the check
+# leaves filler out of its comparison and fails an except entry that matches no
+# change, so none is listed.
 [frozen]
 start = "build/top/pnr/results/asap7/ifec_top/routed/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "functional ECO on the routed top of release 1.0; filler is taken out under the ECO's cells and placed again after routing"
+reason = "functional ECO on the routed top of release 1.0, whose layout integration holds: its cells keep their places and its ports and pins their shapes and order"
 
 # The lanes synchronize their own resets and enables; the lane's own sign-off checks those
 # synchronizers, which the top sees only as pins of the lane's view.
@@ -130,8 +130,10 @@ name = ["scan_*"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# VDD and VSS bumps in pairs on a 50 um grid, each rail's bump fed at three points of its M9 strap
-# under the pad.
+# One row of bumps a band at its lane's mid-height, 56 a rail: a site every 45 um from the lane's
+# centre, with a VDD bump 11.25 um west and a VSS bump 11.25 um east of it, mirrored about the middle
+# of the stack. Each 16 um pad feeds its rail at every crossing of the M9 and M8 straps under it,
+# four by three points.
 [power]
 # bump sources, written by scripts/bump_sources.py from the lanes' placement; do not edit
 sources.VDD = [
