@@ -1545,6 +1545,7 @@ package ifec_tb_checker_pkg;
     // The marker after the first match has four wrong bits in its group, so the confirm goes back to
     // search at the same offset, finds the next marker and locks two marker periods later.
     bit rx_bad_confirm_next;
+    int rx_bad_confirm_bits [4] = '{7, 19, 31, 43};
 
     function void rx_bad_confirm(input longint marker);
       for (int b = 0; b < 4; b++) begin
@@ -1555,14 +1556,15 @@ package ifec_tb_checker_pkg;
         inject_epoch[inject_count] = rx_epoch + 1;
         inject_codeword[inject_count] = CODEWORDS_PER_MARKER;
         inject_kind[inject_count] = INJECT_BIT;
-        inject_position[inject_count] = 7 + 12 * b;
+        inject_position[inject_count] = rx_bad_confirm_bits[b];
         inject_value[inject_count] = 0;
         inject_count++;
       end
       rx_expected_lock = marker + 4 * RX_MARKER_PERIOD;
       rx_bad_confirm_next = 1'b0;
-      bench_note($sformatf("%s RX: confirm marker at line word %0d has four wrong bits", lane_text(),
-                           marker + RX_MARKER_PERIOD));
+      bench_note($sformatf("%s RX: confirm marker at line word %0d has four wrong bits (%0d, %0d, %0d, %0d)",
+                           lane_text(), marker + RX_MARKER_PERIOD, rx_bad_confirm_bits[0], rx_bad_confirm_bits[1],
+                           rx_bad_confirm_bits[2], rx_bad_confirm_bits[3]));
     endfunction
 
     function void lrx_reset_end();

@@ -1286,10 +1286,9 @@ module ifec_top_tb;
     end
 
     // host RX and line RX resets: both locks drop, the transmit lock at the marker taken at the fifth
-    // or sixth clk_hrx edge, and the receive lock at three markers with three wrong bits each
-    for (int lane = 0; lane < LANES; lane++) begin
-      tolerated_markers(lane, 1, 0, 3, lane + 3);
-    end
+    // or sixth clk_hrx edge. The receive confirm marker has one wrong bit in bits 36 and 37 and one in
+    // 38 and 39, a split that only one partial sum of the compare's bit count sees.
+    relock_with_bad_confirm('{2, 26, 37, 38}, 3);
     wait_cycles(200);
     open_latency_windows();
     fork
@@ -1297,7 +1296,7 @@ module ifec_top_tb;
       `EVERY_LANE(pulse_lrx_reset())
     join
     check_lock_status(16'h0000, 16'hFFFF, "LOCK_STATUS after rst_hrx_n and rst_lrx_n");
-    wait_settled(8'hFF, 8'hFF, 1500.0, "relock after rst_hrx_n and rst_lrx_n");
+    wait_settled(8'hFF, 8'hFF, 2600.0, "relock after rst_hrx_n and rst_lrx_n");
     for (int lane = 0; lane < LANES; lane++) begin
       lane_model(lane).inject_single_errors(lane_model(lane).rx_future_codeword(8), 3, 5);
     end
@@ -1442,7 +1441,8 @@ module ifec_top_tb;
 
   // ---------------------------------------------------------------------------
   // faults: single errors at every bit position through both decoders, and FIFO overflows in both
-  // directions with the error toggles left changed across their domains' resets
+  // directions with the error toggles left changed across their domains' resets. The first receive
+  // lock is at offset 1 and the relock after rst_lrx_n meets a rejected confirm marker.
 
   // Every bit position of a codeword in two codewords in a row, so that both decoders correct it.
   // The run of 288 codewords is kept clear of the marker codewords.
@@ -1466,9 +1466,10 @@ module ifec_top_tb;
       lane_generated(lane);
       tolerated_markers(lane, 0, 0, 3, lane + 4);
     end
+    receive_offset_one();
     power_on();
     start_all_traffic();
-    wait_settled(8'hFF, 8'hFF, 1500.0, "first lock");
+    wait_settled(8'hFF, 8'hFF, 2100.0, "first lock at offset 1");
     for (int lane = 0; lane < LANES; lane++) begin
       inject_every_position(lane);
     end
@@ -1489,21 +1490,46 @@ module ifec_top_tb;
     check_fifo_errors("after the overflows");
     u_axi.expect_write(ADDR_FIFO_ERRORS, 32'hFFFFFFFF, 4'b1111, RESP_OKAY, "W1C of every bit");
     expected_fifo_errors = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      tolerated_markers(lane, 1, 0, 3, lane + 7);
-    end
+    // one wrong bit in bits 16 to 19 and two in 20 to 23 of the confirm marker, again a split that
+    // only one partial sum of the bit count sees
+    relock_with_bad_confirm('{17, 20, 23, 44}, 7);
     fork
       `EVERY_LANE(pulse_hrx_reset())
       `EVERY_LANE(pulse_lrx_reset())
     join
     u_axi.wait_edges(12);
     check_fifo_errors("after rst_hrx_n and rst_lrx_n with the overflow toggles changed");
-    wait_settled(8'hFF, 8'hFF, 1500.0, "relock after the overflows");
+    wait_settled(8'hFF, 8'hFF, 2600.0, "relock after the overflows");
     wait_cycles(900);
     latency_checks(1'b1);
 
     check_counters("after the single errors and the overflows");
   endtask
+
+  // ---------------------------------------------------------------------------
+  // receive search order and marker compare
+
+  // Every lane's line starts one symbol off, so the first receive lock comes after exactly one slip,
+  // from offset 0 to offset 1, and one marker period later than at offset 0.
+  function automatic void receive_offset_one();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model(lane).configure_rx_generated(8 + 3 * lane, 1);
+    end
+  endfunction
+
+  // The next rst_lrx_n of every lane restarts its line at offset 0, and the confirm marker after the
+  // first match has exactly four wrong bits in the given spread. The compare must reject it, so the
+  // lock comes two marker periods late. The first match and the marker after the confirm keep three
+  // wrong bits each.
+  function automatic void relock_with_bad_confirm(input int spread [4], input int pattern_base);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model(lane).rx_offset = 0;
+      lane_model(lane).rx_bad_confirm_bits = spread;
+      lane_model(lane).rx_bad_confirm_next = 1'b1;
+      tolerated_markers(lane, 1, 0, 1, pattern_base + lane);
+      tolerated_markers(lane, 1, 2, 1, pattern_base + lane + 1);
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // run selection
