@@ -297,3 +297,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - 0 (router, deck)
      - 135,202 die
      - `w8 <w8_release_1_0.rst>`_
+   * - t3
+     - top
+     - bench and mutants, seed 7 before and after three new tests, and the default draw: seed 7 90.0% / 70% before, 93.3% / 80% after; default 100% / 95% with 92 left, as in w8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t3 <t3_seed7_mutants.rst>`_

@@ -130,10 +130,12 @@ the content of its inputs changes.
   of control, runs/w8). Mutant 92 removes, in lane 6, the term of the receive
   marker compare that counts three wrong bits in bits 40 to 43 with one in bits
   44 to 47 as four, and no marker of the bench has that spread. With seed 7
-  the top's control figure was 65%, below the 70% bar, before the `faults` run
-  was added; that run catches two of the eleven survivors (17 and 94) one by
-  one, and the others are listed in runs/t1 as misses. The seed-7 draw has not
-  been run again with the `faults` run.
+  the top's own bench catches 93.3% of all and 80% of control (runs/t3). Of
+  its survivors, 30 (a TX FIFO full test that is wrong for half of the write
+  pointer's states) is reachable and has no test yet. The other five (12, 95,
+  102, 106 and 110) change nothing that the ports show while clocks and
+  resets follow the specification, as argued in runs/t3, but no proof of them
+  has been decided.
 - Two lane mutants survive the lane's benches (93.3%; 86.7% of all and 90.0%
   of control by the design's own bench alone, which binds at a release).
   Mutant 19 holds decoder 1's second-stage clock gate open. The 136-bit
@@ -145,8 +147,10 @@ the content of its inputs changes.
   gearbox unshifted at one shift level. It is reachable through the flagged
   retries, sign-off's proof is undecided, and no test reaches it yet. The
   seed-7 draw of the lane leaves 18 and 25, also misses (runs/t1).
-- The bench's five runs take about 39 s of simulation together on a shared
-  machine, against the 40 s that sign-off asks for all runs.
+- The bench's five runs took 26.3 s of simulation together on a quiet machine
+  before the tests of runs/t3, which add 2.56 us of simulated time (about
+  2.3 s), and 29.6 to 48.3 s after them on a loaded one, against the 40 s
+  that sign-off asks for all runs.
 - The restart sweep of the top's bench has one clock step per lane; the lane
   sweep of runs/v1, with marker positions and pointer delays, read up to
   15.1 cycles on transmit and 16.9 on receive. Latencies are the RTL's.
