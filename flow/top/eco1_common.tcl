@@ -482,3 +482,55 @@ proc report_eco_timing { title } {
     }
   }
 }
+
+# pins over their slew or capacitance limit, as the timer reports them
+proc slew_violators { } {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators -digits 3 }
+  set pins {}
+  foreach line [split $report \n] {
+    set name [lindex [string trim $line] 0]
+    if { $name ne "" && [llength [get_pins -quiet $name]] == 1 && [lsearch -exact $pins $name] < 0 } {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc get_pin_iterm { pin_name } {
+  set pin [get_pins $pin_name]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+proc get_full_name_of_iterm { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# next larger drive of the same cell and threshold voltage, leaving out the
+# platform's barred xp sizes
+proc bigger_master { master } {
+  if { ![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> cell drive fast flavour] } {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if { [regexp "^${cell}x(\\d+)(f?)_ASAP7_75t_${flavour}\$" [$other getName] -> other_drive] && $other_drive > $drive
+           && ($best eq "" || $other_drive < $best_drive) } {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}

@@ -31,29 +31,36 @@ set write_response [find_register "u_regs.s_axi_bresp\[1\]"]
 set ::anchor [centre_of $read_data]
 puts [format "Read-data flops centred at (%.2f, %.2f)" {*}[lmap value $::anchor { expr {$value / double($dbu)} }]]
 
+# A flop's output is taken from the copy of it, behind 1.0's repeaters, that
+# stands nearest the read-data flops: a lock synchronizer's own output net
+# runs from its channel, up to 380 um away.
+proc flop_copy { name } {
+  return [nearest_copy [output_net [find_register $name]] 0 $::anchor]
+}
+
 set ports [dict create]
 for {set bit 0} {$bit < 12} {incr bit} {
-  dict set ports "write_address_n\[$bit\]" [output_net [find_register "u_regs.write_address\[$bit\]"]]
+  dict set ports "write_address_n\[$bit\]" [flop_copy "u_regs.write_address\[$bit\]"]
   dict set ports "read_address\[$bit\]" [nearest_copy [[$block findBTerm "s_axi_araddr\[$bit\]"] getNet] 0 $::anchor]
 }
-dict set ports address_held_n [output_net [find_register u_regs.address_held]]
-dict set ports data_held_n [output_net [find_register u_regs.data_held]]
-dict set ports write_valid_n [output_net [find_register u_regs.s_axi_bvalid]]
+dict set ports address_held_n [flop_copy u_regs.address_held]
+dict set ports data_held_n [flop_copy u_regs.data_held]
+dict set ports write_valid_n [flop_copy u_regs.s_axi_bvalid]
 for {set bit 0} {$bit < 16} {incr bit} {
-  dict set ports "write_data_n\[$bit\]" [output_net [find_register "u_regs.write_data\[$bit\]"]]
+  dict set ports "write_data_n\[$bit\]" [flop_copy "u_regs.write_data\[$bit\]"]
 }
 for {set bit 0} {$bit < 2} {incr bit} {
-  dict set ports "write_strobe_n\[$bit\]" [output_net [find_register "u_regs.write_strobe\[$bit\]"]]
+  dict set ports "write_strobe_n\[$bit\]" [flop_copy "u_regs.write_strobe\[$bit\]"]
 }
 # lock_seen is {rx, tx} of lane i at sync_out[1:0]
 for {set lane 0} {$lane < 8} {incr lane} {
   foreach side {0 1} {
-    set flop [find_register "u_regs.g_lane\[$lane\].u_status_sync.u_lock_sync.sync_out\[$side\]"]
-    dict set ports "lock_seen_n\[[expr {8 * $side + $lane}]\]" [output_net $flop]
+    dict set ports "lock_seen_n\[[expr {8 * $side + $lane}]\]" \
+      [flop_copy "u_regs.g_lane\[$lane\].u_status_sync.u_lock_sync.sync_out\[$side\]"]
   }
 }
 # cfg_reset is the QN of the reset synchronizer's last stage
-dict set ports reset [nearest_copy [output_net [find_register "u_cfg_reset_sync.stages\[1\]"]] 0 $::anchor]
+dict set ports reset [flop_copy "u_cfg_reset_sync.stages\[1\]"]
 for {set bit 0} {$bit < 16} {incr bit} {
   dict set ports "read_data_next\[$bit\]" [[[lindex $read_data $bit] findITerm D] getNet]
 }
@@ -61,8 +68,10 @@ dict set ports read_response_next [[$read_response findITerm D] getNet]
 dict set ports write_response_next [[$write_response findITerm D] getNet]
 
 # new flops and clock gate, named as synthesis names them
+# The gate drives its 16 flops with no tree below it; at x2 their clock slew
+# was 61 ps at TT, over the 60 ps limit.
 set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set previous {}
 set sticky {}
 for {set bit 0} {$bit < 16} {incr bit} {

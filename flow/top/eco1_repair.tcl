@@ -1,9 +1,10 @@
 # ECO 1: setup and hold of the ECO's paths, and the top's thinnest hold, on the extracted layout
 
-# Hold is repaired to HOLD_TARGET at FF in the flow's own timing, a few ps
-# above the aim at sign-off, since the two have differed by up to 6 ps on this
-# top. Only buffers are added, into sites freed of filler around each pin that
-# needs one, and no 1.0 cell moves or changes size.
+# The ECO's own gates are sized for the wires they drive, and hold is repaired
+# to hold_target at FF in the flow's own timing, a few ps above the aim at
+# sign-off, since the two have differed by up to 6 ps on this top. Only
+# buffers are added, into sites freed of filler around each, and no 1.0 cell
+# moves or changes size.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_eco1_logic.odb 5_route.sdc
 source [file join [file dirname [info script]] eco1_common.tcl]
@@ -33,38 +34,107 @@ foreach inst [$block getInsts] {
 }
 report_eco_timing "Before the repair"
 
-# Only buffers are added: the 1.0 cells may not change size.
+# The 1.0 cells keep their sizes and the nets they drive stay as they are.
 foreach inst [$block getInsts] {
   if { ![eco_cell $inst] && ![is_filler $inst] } {
     $inst setDoNotTouch 1
   }
 }
-
-# endpoints under the hold target, with filler taken out around each
-set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-  -slack_max $hold_target -sort_by_slack]
-puts "Hold endpoints under $hold_target ps: [llength $short]"
-set freed_count 0
-set freed_area 0.0
-foreach path $short {
-  set pin [get_full_name [[$path endpoint] pin]]
-  puts [format "  %-70s %6.1f ps" $pin [sta::format_time [$path slack] 1]]
-  set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - 3000}] [expr {[$box yMin] - 810}] [expr {[$box xMax] + 3000}] [expr {[$box yMax] + 810}]]
-  lassign [remove_filler $area] count freed
-  incr freed_count $count
-  set freed_area [expr {$freed_area + $freed}]
+# Slew and load on the ECO's nets. A gate of the ECO that drives a wire too
+# long for it takes the next larger size of its kind. Where one of 1.0's cells
+# drives the ECO's pins over a long wire, a buffer beside that driver takes
+# the ECO's pins over, so that the 1.0 driver keeps the load it had.
+set repeaters 0
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [slew_violators]
+  puts "Slew round $round: [llength $pins] pins over their slew or load limit"
+  if { [llength $pins] == 0 } {
+    break
+  }
+  set done [dict create]
+  foreach pin_name $pins {
+    set net [[get_pin_iterm $pin_name] getNet]
+    if { $net eq "NULL" || [dict exists $done [$net getName]] } {
+      continue
+    }
+    dict set done [$net getName] 1
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [eco_cell $inst] } {
+      set master [bigger_master [$inst getMaster]]
+      if { $master ne "" } {
+        puts "  [$inst getName]: [[$inst getMaster] getName] to [$master getName]"
+        $inst swapMaster $master
+        continue
+      }
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [eco_cell [$iterm getInst]] } {
+        lappend loads [get_pins [get_full_name_of_iterm $iterm]]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      utl::warn FLW 921 "[$net getName]: over its limit with no ECO load to take over."
+      continue
+    }
+    set box [$inst getBBox]
+    incr repeaters
+    puts "  [$net getName]: a repeater beside [$inst getName] for [llength $loads] ECO pins"
+    insert_buffer -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name eco1_repeater_$repeaters -net_name eco1_repeater_net_$repeaters
+  }
 }
-puts [format "Filler taken out around them: %d cells, %.2f um2" $freed_count $freed_area]
-repair_timing -hold -hold_margin $hold_target -setup_margin 0 -max_buffer_percent 1 -verbose
+puts "Repeaters on the ECO's nets: $repeaters"
+report_eco_timing "After the slew repair"
+
+# Hold: a buffer goes in front of each endpoint under the target, beside its
+# pin, so that no new cell drives one of 1.0's long scan links, and again
+# while the endpoint stays under the target.
 set buffers 0
-foreach inst [$block getInsts] {
-  if { ![dict exists $::start_status [$inst getName]] && ![is_filler $inst] } {
-    $inst rename [format "eco1_hold_%d" [incr buffers]]
+set buffer_master BUFx2_ASAP7_75t_R
+for {set round 1} {$round <= 4} {incr round} {
+  set short [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_target -sort_by_slack]
+  puts "Hold round $round: [llength $short] endpoints under $hold_target ps"
+  if { [llength $short] == 0 } {
+    break
+  }
+  foreach path $short {
+    set pin_name [get_full_name [[$path endpoint] pin]]
+    puts [format "  %-70s %6.1f ps" $pin_name [sta::format_time [$path slack] 1]]
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+    set box [$inst getBBox]
+    remove_filler [list [expr {[$box xMin] - 3000}] [expr {[$box yMin] - 810}] \
+      [expr {[$box xMax] + 3000}] [expr {[$box yMax] + 810}]]
+    incr buffers
+    set held_inst [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $buffer_master \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name eco1_hold_$buffers -net_name eco1_hold_net_$buffers
+    $inst setDoNotTouch $held_inst
   }
 }
 puts "Hold buffers added: $buffers"
+report_eco_timing "After the repairs"
+
+# Each new or resized cell goes into sites freed of filler where it stands.
+set core [$block getCoreArea]
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![is_filler $inst] && (![dict exists $::start_status $name]
+       || [[$inst getMaster] getName] ne [dict get $::start_master $name]) } {
+    lappend new_cells $inst
+  }
+}
+set freed [remove_filler_near $new_cells [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]]
+puts [format "Filler taken out where the repairs' cells go: %d cells, %.2f um2" {*}$freed]
 detailed_placement
 check_placement -verbose
 
@@ -79,7 +149,10 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if { [is_filler $inst] || [dict exists $::start_status $name] } {
+  if { [is_filler $inst] } {
+    continue
+  }
+  if { [dict exists $::start_status $name] && [[$inst getMaster] getName] eq [dict get $::start_master $name] } {
     continue
   }
   lappend added $inst
@@ -90,7 +163,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Cells added by the repair: [llength $added]"
+puts "Cells added or resized by the repairs: [llength $added]"
 if { [llength $added] > 0 } {
   report_displacement $added $dbu
   global_route -start_incremental
