@@ -159,6 +159,7 @@ views: lane-views top-views
 -include scripts/checks.mk
 -include scripts/arrival.mk
 -include scripts/views.mk
+-include tests/formal/formal.mk
 
 clean:
 	rm -rf $(BUILD)/*
