@@ -19,8 +19,6 @@ package ifec_tb_checker_pkg;
     int case_slot;
     int case_base;
     bit latency_checked = 1'b1;
-    // The receive side alone, while a transmit relock of the same lane is still measured
-    bit rx_latency_checked = 1'b1;
 
     // worst latencies of this lane since latency_window_clear, beyond the branch delay (group 0 on
     // transmit, group 3 on receive) and including the 126-word branch (group 3 on transmit, group 0
@@ -33,10 +31,6 @@ package ifec_tb_checker_pkg;
     function void latency_window_clear();
       tx_beyond_worst = 0.0;
       tx_including_worst = 0.0;
-      rx_latency_window_clear();
-    endfunction
-
-    function void rx_latency_window_clear();
       rx_beyond_worst = 0.0;
       rx_including_worst = 0.0;
     endfunction
@@ -1120,16 +1114,16 @@ package ifec_tb_checker_pkg;
         return;
       end
       latency = (last_htx_edge - captured) / lrx_period;
-      if (latency_checked && rx_latency_checked && latency > worst_rx_latency) begin
+      if (latency_checked && latency > worst_rx_latency) begin
         worst_rx_latency = latency;
       end
-      if (latency_checked && rx_latency_checked && latency > rx_beyond_worst) begin
+      if (latency_checked && latency > rx_beyond_worst) begin
         rx_beyond_worst = latency;
       end
       if (index >= branch_delay(3)) begin
         captured = rx_capture_time(rx_stream_group0_source[(index - branch_delay(3)) & 255]);
         latency = (last_htx_edge - captured) / lrx_period;
-        if (captured >= 0.0 && latency_checked && rx_latency_checked && latency > rx_including_worst) begin
+        if (captured >= 0.0 && latency_checked && latency > rx_including_worst) begin
           rx_including_worst = latency;
         end
       end

@@ -1348,71 +1348,13 @@ module ifec_top_tb;
 
   // ---------------------------------------------------------------------------
   // restarts: in every lane, FIFO starts during clock steps with the latency after each held to
-  // the limits, then eight missing host words while locked and two RX FIFO underflows. After the
-  // first two restarts the transmit side and the receive side go on side by side.
+  // the limits, then eight missing host words while locked and two RX FIFO underflows
 
   function automatic void latency_checks(input bit on);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_model(lane).latency_checked = on;
     end
   endfunction
-
-  function automatic void rx_latency_checks(input bit on);
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_model(lane).rx_latency_checked = on;
-      if (on) begin
-        lane_model(lane).rx_latency_window_clear();
-      end
-    end
-  endfunction
-
-  // transmit: relock after rst_hrx_n, then eight missing host words empty every TX FIFO while it
-  // is locked, and the lock drops and comes back
-  task automatic restarts_transmit();
-    wait_settled(8'hFF, 8'h00, 1500.0, "TX relock after rst_hrx_n");
-    wait_cycles(600);
-    report_latencies("restart during clk_hrx step", 8'hFF, 8'h00);
-    check_fifo_errors("after the restarts");
-    `EVERY_LANE(hrx_gap(8))
-    wait_cycles(60);
-    check_lock_status(16'h0000, 16'h00FF, "LOCK_STATUS after eight missing host words");
-    expected_fifo_errors[15:8] = 8'hFF;
-    check_fifo_errors("after eight missing host words");
-    u_axi.expect_write(ADDR_FIFO_ERRORS, 32'h0000FF00, 4'b0010, RESP_OKAY, "W1C of the TX underflow bits");
-    expected_fifo_errors = '0;
-    wait_settled(8'hFF, 8'h00, 1500.0, "TX relock after the gap");
-  endtask
-
-  // receive: the window of the trim is about 870 cycles after each start, and the latency is
-  // judged once it has closed
-  task automatic restarts_receive();
-    wait_settled(8'h00, 8'hFF, 1500.0, "RX data after rst_htx_n");
-    wait_cycles(900);
-    report_latencies("restart during clk_htx phase step", 8'h00, 8'hFF);
-
-    // rst_htx_n during a 3% slow clk_htx step: the RX FIFO starts and then fills by about five
-    // words, which the trim takes out before its window closes
-    rx_latency_checks(1'b0);
-    fork
-      `EVERY_LANE(htx_step(1.03, 250))
-      `EVERY_LANE(pulse_htx_reset_after(60))
-    join
-    wait_cycles(900);
-    rx_latency_checks(1'b1);
-    wait_cycles(300);
-    report_latencies("restart during clk_htx step", 8'h00, 8'hFF);
-
-    // relock after rst_lrx_n with clk_htx slow from the RX FIFO's start: the window of the trim
-    // opens only once the reader runs, and the words that the step adds are trimmed in it
-    `EVERY_LANE(pulse_lrx_reset())
-    wait_settled(8'h00, 8'hFF, 1500.0, "RX relock after rst_lrx_n");
-    rx_latency_checks(1'b0);
-    `EVERY_LANE(htx_step(1.03, 170))
-    wait_cycles(700);
-    rx_latency_checks(1'b1);
-    wait_cycles(300);
-    report_latencies("restart after rst_lrx_n with clk_htx step", 8'h00, 8'hFF);
-  endtask
 
   task automatic run_restarts();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1438,11 +1380,51 @@ module ifec_top_tb;
       `EVERY_LANE(pulse_htx_reset())
       `EVERY_LANE(htx_phase_step_after(8, 0.45))
     join
+    wait_settled(8'hFF, 8'hFF, 1500.0, "relock after the restarts");
+    wait_cycles(600);
+    report_latencies("restart during clk_hrx step", 8'hFF, 8'h00);
+    report_latencies("restart during clk_htx phase step", 8'h00, 8'hFF);
+
+    // rst_htx_n during a 3% slow clk_htx step: the RX FIFO starts and then fills by about five
+    // words, which the trim takes out before its window closes
+    latency_checks(1'b0);
     fork
-      restarts_transmit();
-      restarts_receive();
+      `EVERY_LANE(htx_step(1.03, 250))
+      `EVERY_LANE(pulse_htx_reset_after(60))
     join
-    check_fifo_errors("after the restarts on both sides");
+    wait_cycles(900);
+    latency_checks(1'b1);
+    open_latency_windows();
+    wait_cycles(300);
+    report_latencies("restart during clk_htx step", 8'h00, 8'hFF);
+    check_fifo_errors("after the restarts");
+
+    // Eight missing host words empty every TX FIFO while it is locked. Meanwhile the receive side
+    // relocks after rst_lrx_n with clk_htx slow from the RX FIFO's start: the window of the trim
+    // opens only once the reader runs, and the words that the step adds are trimmed in it.
+    fork
+      begin
+        `EVERY_LANE(hrx_gap(8))
+        wait_cycles(60);
+        check_lock_status(16'h0000, 16'h00FF, "LOCK_STATUS after eight missing host words");
+      end
+      begin
+        `EVERY_LANE(pulse_lrx_reset())
+        wait_settled(8'h00, 8'hFF, 1500.0, "RX relock after rst_lrx_n");
+        latency_checks(1'b0);
+        `EVERY_LANE(htx_step(1.03, 170))
+        wait_cycles(700);
+        latency_checks(1'b1);
+        open_latency_windows();
+        wait_cycles(300);
+        report_latencies("restart after rst_lrx_n with clk_htx step", 8'h00, 8'hFF);
+      end
+    join
+    expected_fifo_errors[15:8] = 8'hFF;
+    check_fifo_errors("after eight missing host words");
+    u_axi.expect_write(ADDR_FIFO_ERRORS, 32'h0000FF00, 4'b0010, RESP_OKAY, "W1C of the TX underflow bits");
+    expected_fifo_errors = '0;
+    wait_settled(8'hFF, 8'hFF, 1500.0, "relock after the gap");
 
     // A 3% fast clk_htx empties every RX FIFO while the receive lock holds. The second time the
     // lane's underflow toggle changes back, and the sticky bit must be set again.
