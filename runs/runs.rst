@@ -287,6 +287,16 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - -
      - `t1 <t1_mutant_tests.rst>`_
+   * - t2
+     - both
+     - bench time and lane mutant 22: simulated time 27.1 to 26.2 us; lane 22 proved unable to reach an output; top 96.7% / 95% and lane 93.3% / 100% on the side-by-side bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t2 <t2_bench.rst>`_
    * - w8
      - both
      - release 1.0: make signoff from a clean checkout of 0d6249c, 19 of 19 steps; SIGNOFF PASS on both levels, also with --release
