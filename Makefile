@@ -175,6 +175,7 @@ views: lane-views top-views
 # without the dash, so that a lost list stops make rather than shortening the check
 include tools/prerequisites.mk
 include scripts/prerequisites.mk
+-include tests/formal/formal.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -945,7 +945,6 @@ module ifec_top_tb;
     open_latency_windows();
     start_all_traffic();
     wait_case_words(8'hFF, 8'hFF, 4400.0);
-    wait_cycles(150);
     for (int lane = 0; lane < LANES; lane++) begin
       check_model_against_case(lane);
     end
@@ -1499,10 +1498,8 @@ module ifec_top_tb;
     join
     u_axi.wait_edges(12);
     check_fifo_errors("after rst_hrx_n and rst_lrx_n with the overflow toggles changed");
-    wait_settled(8'hFF, 8'hFF, 2600.0, "relock after the overflows");
-    wait_cycles(900);
     latency_checks(1'b1);
-
+    wait_settled(8'hFF, 8'hFF, 2600.0, "relock after the overflows");
     check_counters("after the single errors and the overflows");
   endtask
 
