@@ -20,7 +20,7 @@ help:
 	@echo "make ci               what CI runs"
 	@echo "make signoff          rebuild both levels to GDS, run sign-off and the own checks"
 	@echo "make prerequisites    commands, flow and Python modules that make signoff needs"
-	@echo "make views            hand-off views of both levels"
+	@echo "make views            hand-off views of both levels and of the ECO 1 top"
 	@echo "make views-qa         pins, units, corners and the top's port arcs of the views"
 	@echo "make views-commit     copy the built LEF and Liberty of both levels into views/"
 	@echo "make views-checksums  sha256 of every built view, for the release record"
@@ -160,7 +160,7 @@ top-signoff:
 	$(SIGNOFF) run signoff/ifec_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)
 
 # hand-off views of both levels: GDS, LEF, Liberty SS/TT/FF, netlist, SPEF and SDC
-views: lane-views top-views
+views: lane-views top-views eco1-views
 
 -include tools/synthesis.mk
 -include tools/flow.mk

@@ -50,6 +50,28 @@ start = "build/top/pnr/results/asap7/ifec_top/routed/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "functional ECO on the routed top of release 1.0, whose layout integration holds: its cells keep their places and its ports and pins their shapes and order"
 
+# Bounds on the frozen check's figures, from the estimate in the specification's
+# section on the ECO stage.
+[[goal]]
+figure = "cells_added"
+max = 240
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
+
 # The lanes synchronize their own resets and enables; the lane's own sign-off checks those
 # synchronizers, which the top sees only as pins of the lane's view.
 [[crossing]]

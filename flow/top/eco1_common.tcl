@@ -105,11 +105,11 @@ proc nearest_copy { net inverted place } {
   return $best
 }
 
-# ECO areas: the rows beside the register file's flops that the new logic
-# joins. Those are the north strip and the rows above lane 0's RX group, and
-# for the gates that drive read-data flops alone, the rows above lane 1's RX
-# group, where release 1.0 placed nine of them. The rows there lie along the
-# SRAMs' pin edges, where routing is crowded, so nothing else goes there.
+# ECO areas: the north strip, and for the gates that drive read-data flops
+# alone, the rows above lane 0's and lane 1's RX groups, where release 1.0
+# placed those flops. The rows there lie along the SRAMs' pin edges, where
+# routing is crowded and the router rewired many neighbouring nets round the
+# ECO's cells, so nothing else goes there.
 proc eco_areas { } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set top [[[ord::get_db_block] getCoreArea] yMax]
@@ -254,9 +254,12 @@ proc leaf_net { net } {
   return 1
 }
 
-# The lock-history flops and the new clock gate hang on the nearest leaves of
-# the clk_cfg tree that already clock the register file, six new pins a leaf
-# at most, so that no leaf's slew moves far.
+# The lock-history flops hang on the nearest leaves of the clk_cfg tree that
+# already clock the register file, six new pins a leaf at most, so that no
+# leaf's slew moves far. The new clock gate takes the net one buffer up from
+# its nearest leaf, so that the gate's own delay stands in for the leaf
+# buffer's and its sticky flops are not a gate late: hung on a leaf, they set
+# clk_cfg's skew at 100.4 ps at SS.
 proc connect_clocks { flops gate } {
   set leaves [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -282,9 +285,12 @@ proc connect_clocks { flops gate } {
       }
     }
     lassign [dict get $leaves $best] net where added
-    [$inst findITerm CLK] connect $net
     dict set leaves $best [list $net $where [expr {$added + 1}]]
-    puts "[$inst getName] clocked by $best"
+    if { $inst eq $gate } {
+      set net [[[[net_driver $net] getInst] findITerm A] getNet]
+    }
+    [$inst findITerm CLK] connect $net
+    puts "[$inst getName] clocked by [$net getName]"
   }
 }
 

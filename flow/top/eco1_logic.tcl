@@ -157,7 +157,7 @@ puts "ECO cells made: [llength $new_cells] ([llength $logic] logic, 32 flops, 1 
 set areas [eco_areas]
 for {set round 0} {$round < 3} {incr round} {
   foreach inst $new_cells {
-    set allowed [expr {[touched_flop $inst] eq "" ? [lrange $areas 0 1] : $areas}]
+    set allowed [expr {[touched_flop $inst] eq "" ? [lrange $areas 0 0] : $areas}]
     lassign [clamped [centre_of_pins $inst] $allowed] x y
     $inst setLocation [snap_x $x] [snap_y $y]
     $inst setPlacementStatus PLACED
@@ -197,7 +197,10 @@ foreach net [dict values $touched] {
     incr rerouted
   }
 }
-global_route -end_incremental
+# The top's global routes end with overflow at the RX groups' pin edges, where
+# the detailed router is the judge, so the update reroutes only the touched
+# nets and leaves the overflow as it was.
+global_route -end_incremental -allow_congestion -congestion_iterations 0
 puts "Nets of 1.0 routed again: $rerouted; new nets: [expr {[dict size $touched] - $rerouted}]"
 route_and_fill $::env(REPORTS_DIR)/5_eco1_logic_drc.rpt
 

@@ -172,7 +172,8 @@ if { [llength $added] > 0 } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  # only the touched nets, the overflow at the RX groups left as it was
+  global_route -end_incremental -allow_congestion -congestion_iterations 0
   route_and_fill $::env(REPORTS_DIR)/5_eco1_repair_drc.rpt
   write_eco_parasitics $::env(RESULTS_DIR)/5_2_eco1_repair.spef
   foreach corner $::env(CORNERS) {
