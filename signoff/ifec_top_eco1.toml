@@ -103,14 +103,14 @@ scheme = "synchroniser"
 from = ["u_lane*.rx_corrected*_gray", "u_lane*.rx_uncorrectable*_gray", "u_lane*.rx_lock", "u_lane*.tx_lock", "u_lane*.rx_overflow_toggle", "u_lane*.rx_underflow_toggle", "u_lane*.tx_overflow_toggle", "u_lane*.tx_underflow_toggle"]
 reason = "lane locks, FIFO error toggles and 4-bit Gray event counts, each bit through a two-flop synchronizer on clk_cfg in the channel above its lane, bounded at 700 ps"
 
-# The committed LEF and Liberty in views/ are those of the last release build: make views-commit
-# copies them from make views, and they must equal the ones just built.
+# The committed LEF and Liberty in views/eco1/ are those of the last release build: make
+# eco1-views-commit copies them from make eco1-views, and they must equal the ones just built.
 [[rebuilt]]
-committed = "views/ifec_top_eco1.lef"
+committed = "views/eco1/ifec_top.lef"
 built = "build/top/pnr/results/asap7/ifec_top/eco1/views/ifec_top.lef"
 
 [[rebuilt]]
-committed = "views/ifec_top_eco1_*.lib"
+committed = "views/eco1/ifec_top_*.lib"
 built = "build/top/pnr/results/asap7/ifec_top/eco1/views/ifec_top_*.lib"
 
 # Virtual copies of the lane clocks carry the lanes' register arrival for the port budgets.
