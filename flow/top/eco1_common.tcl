@@ -540,3 +540,27 @@ proc bigger_master { master } {
   }
   return $best
 }
+
+# the stretch of the area, 4 um bins wide and as tall as the area, nearest x
+# whose filler adds up to the given area, widened by a bin each side
+proc roomy_stretch { area x need } {
+  lassign $area x0 y0 x1 y1
+  set bins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [is_filler $inst] && [inside [$inst getBBox] $area] } {
+      set box [$inst getBBox]
+      dict incr bins [expr {([$box xMin] - $x0) / 4000}] [expr {[$box getDX] * [$box getDY]}]
+    }
+  }
+  set best ""
+  dict for {bin filler} $bins {
+    set centre [expr {$x0 + $bin * 4000 + 2000}]
+    if { $filler / 1.0e6 >= $need && ($best eq "" || abs($centre - $x) < abs($best - $x)) } {
+      set best $centre
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 917 "No stretch of the north strip holds $need um2 of filler."
+  }
+  return [list [expr {max($x0, $best - 6000)}] $y0 [expr {min($x1, $best + 6000)}] $y1]
+}

@@ -163,6 +163,17 @@ for {set round 0} {$round < 3} {incr round} {
     $inst setPlacementStatus PLACED
   }
 }
+# The sticky flops and their gate stand together in a stretch of the north
+# strip with room for them, so that the gate's net is short: spread over the
+# strip, its clock slew was 78 ps at TT.
+lassign [centre_of $sticky] x y
+set cluster [roomy_stretch [lindex $areas 0] $x 12.0]
+lassign $cluster x0 y0 x1 y1
+remove_filler $cluster
+foreach inst [concat $sticky [list $gate]] {
+  $inst setLocation [snap_x [expr {($x0 + $x1) / 2}]] [snap_y [expr {($y0 + $y1) / 2}]]
+}
+puts [format "Sticky flops and their gate between x = %.2f and %.2f um" [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}]]
 set freed [remove_filler_near $new_cells $areas]
 puts [format "Filler taken out where the new cells go: %d cells, %.2f um2" {*}$freed]
 detailed_placement

@@ -44,6 +44,9 @@ foreach inst [$block getInsts] {
 # long for it takes the next larger size of its kind. Where one of 1.0's cells
 # drives the ECO's pins over a long wire, a buffer beside that driver takes
 # the ECO's pins over, so that the 1.0 driver keeps the load it had.
+# The flow's extraction reads up to a fifth less slew on these nets than
+# sign-off's, so the repair aims at 250 ps against the limit of 320.
+set_max_transition 250 [current_design]
 set repeaters 0
 for {set round 1} {$round <= 3} {incr round} {
   set pins [slew_violators]
