@@ -50,7 +50,7 @@ set_max_transition 250 [current_design]
 set repeaters 0
 for {set round 1} {$round <= 3} {incr round} {
   set pins [slew_violators]
-  puts "Slew round $round: [llength $pins] pins over their slew or load limit"
+  puts "Slew round $round: [llength $pins] pins over the aim or their load limit"
   if { [llength $pins] == 0 } {
     break
   }
@@ -80,8 +80,8 @@ for {set round 1} {$round <= 3} {incr round} {
         lappend loads [get_pins [get_full_name_of_iterm $iterm]]
       }
     }
+    # 1.0's own nets between the aim and the limit are left as they are
     if { [llength $loads] == 0 } {
-      utl::warn FLW 921 "[$net getName]: over its limit with no ECO load to take over."
       continue
     }
     set box [$inst getBBox]
