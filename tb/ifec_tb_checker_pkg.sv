@@ -559,11 +559,7 @@ package ifec_tb_checker_pkg;
     // Levels precoded from state 0, moved to a precoder that held level s before the word: each
     // symbol's level differs by -s at even and +s at odd positions.
     function logic [199:0] precoded_from(input logic [199:0] levels, input logic [1:0] state);
-      logic [199:0] moved;
-      for (int symbol = 0; symbol < 100; symbol++) begin
-        moved[2 * symbol +: 2] = levels[2 * symbol +: 2] + ((symbol % 2 == 0) ? -state : state);
-      end
-      return moved;
+      return add_levels(levels, {50{state, 2'(-state)}});
     endfunction
 
     // The valid stream leaves through two idle words; only a disturbance or a disabled lane ends it.
@@ -783,11 +779,14 @@ package ifec_tb_checker_pkg;
       longint position;
       longint codeword;
       int symbol;
-      logic [1:0] level;
+      bit filler_loaded;
+      bit counting;
       file_word = '0;
       if (rx_mode == SOURCE_FILE && index < case_line_in_words[case_slot]) begin
         file_word = case_line_in[case_base + index];
       end
+      filler_loaded = 1'b0;
+      counting = 1'b0;
       for (int i = 0; i < 100; i++) begin
         position = 100 * index + i;
         if (rx_pending_origin >= 0 && position >= rx_pending_origin) begin
@@ -795,21 +794,36 @@ package ifec_tb_checker_pkg;
           rx_pending_origin = -1;
           rx_epoch++;
           source_codeword_index = -1;
+          counting = 1'b0;
         end
         if (rx_mode == SOURCE_FILE && position < rx_junction) begin
-          level = file_word[2 * i +: 2];
-          rx_source_level = level;
-          levels[2 * i +: 2] = level;
+          rx_source_level = file_word[2 * i +: 2];
+          levels[2 * i +: 2] = rx_source_level;
           flags[i] = file_word[200 + i];
+          counting = 1'b0;
         end else if (position < rx_origin) begin
           // a far end that has not locked yet sends filler
-          filler = filler_line(int'(position / 100));
-          rx_source_level = gray_level(filler[2 * (position % 100)], filler[2 * (position % 100) + 1]) - rx_source_level;
+          if (!filler_loaded) begin
+            filler = filler_line(int'(index));
+            filler_loaded = 1'b1;
+          end
+          rx_source_level = gray_level(filler[2 * i], filler[2 * i + 1]) - rx_source_level;
           levels[2 * i +: 2] = rx_source_level;
           flags[i] = 1'b0;
+          counting = 1'b0;
         end else begin
-          codeword = (position - rx_origin) / 72;
-          symbol = int'((position - rx_origin) % 72);
+          // symbols follow each other within a codeword, so only the first one needs a division
+          if (counting) begin
+            symbol++;
+            if (symbol == 72) begin
+              symbol = 0;
+              codeword++;
+            end
+          end else begin
+            codeword = (position - rx_origin) / 72;
+            symbol = int'((position - rx_origin) % 72);
+            counting = 1'b1;
+          end
           if (codeword != source_codeword_index) begin
             rx_load_codeword(codeword);
           end
@@ -959,6 +973,12 @@ package ifec_tb_checker_pkg;
       logic [199:0] result;
       logic [199:0] source;
       longint index;
+      // Groups 0 to 3 come 126, 84, 42 and 0 words late. Once all four are from this stream the
+      // word is read directly.
+      if (word >= 126) begin
+        return {rx_stream_words[word & 255][199:150], rx_stream_words[(word - 42) & 255][149:100],
+                rx_stream_words[(word - 84) & 255][99:50], rx_stream_words[(word - 126) & 255][49:0]};
+      end
       for (int group = 0; group < 4; group++) begin
         index = word - (126 - branch_delay(group));
         if (index >= 0) begin

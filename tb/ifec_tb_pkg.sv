@@ -211,42 +211,38 @@ package ifec_tb_pkg;
 
   // Gray map, first bit of the pair is the most significant
   function automatic logic [1:0] gray_level(input logic first_bit, input logic second_bit);
-    /*verilator no_inline_task*/
-    case ({first_bit, second_bit})
-      2'b00: return 2'd0;
-      2'b01: return 2'd1;
-      2'b11: return 2'd2;
-      default: return 2'd3;
-    endcase
+    return {first_bit, first_bit ^ second_bit};
   endfunction
 
-  function automatic logic [1:0] gray_bits(input logic [1:0] level);
-    /*verilator no_inline_task*/
-    case (level)
-      2'd0: return 2'b00;
-      2'd1: return 2'b01;
-      2'd2: return 2'b11;
-      default: return 2'b10;
-    endcase
+  localparam logic [199:0] LOW_BITS = {100{2'b01}};
+  localparam logic [199:0] HIGH_BITS = {100{2'b10}};
+
+  // symbol by symbol sum of two words of levels, modulo 4 within each symbol
+  function automatic logic [199:0] add_levels(input logic [199:0] first, input logic [199:0] second);
+    logic [199:0] carry;
+    carry = (first & second & LOW_BITS) << 1;
+    return (first ^ second ^ carry);
   endfunction
 
-  // (1+D) decode of one word: bits and bit flags, with the last level and flag of the word before
+  // (1+D) decode of one word: bits and bit flags, with the last level and flag of the word before.
+  // The whole word is decoded at once, and the Gray pair of a sum (high, low) is (high, high ^ low).
   function automatic void line_decode(input logic [199:0] levels, input logic [99:0] symbol_flags,
                                       inout logic [1:0] previous_level, inout logic previous_flag,
                                       output logic [199:0] bits, output logic [199:0] bit_flags);
     /*verilator no_inline_task*/
-    logic [1:0] level;
-    logic [1:0] pair;
-    for (int symbol = 0; symbol < 100; symbol++) begin
-      level = levels[2 * symbol +: 2];
-      pair = gray_bits(level + previous_level);
-      bits[2 * symbol] = pair[1];
-      bits[2 * symbol + 1] = pair[0];
-      bit_flags[2 * symbol] = symbol_flags[symbol] | previous_flag;
-      bit_flags[2 * symbol + 1] = symbol_flags[symbol] | previous_flag;
-      previous_level = level;
-      previous_flag = symbol_flags[symbol];
+    logic [199:0] sum;
+    logic [99:0] flagged;
+    sum = add_levels(levels, {levels[197:0], previous_level});
+    bits = ((sum & HIGH_BITS) >> 1) | ((sum & HIGH_BITS) ^ ((sum & LOW_BITS) << 1));
+    flagged = symbol_flags | {symbol_flags[98:0], previous_flag};
+    bit_flags = '0;
+    if (flagged != '0) begin
+      for (int symbol = 0; symbol < 100; symbol++) begin
+        bit_flags[2 * symbol +: 2] = {2{flagged[symbol]}};
+      end
     end
+    previous_level = levels[199:198];
+    previous_flag = symbol_flags[99];
   endfunction
 
   // symbol shift: symbols s..99 of the first word, then 0..s-1 of the next
