@@ -310,6 +310,13 @@ func unless noted; a dash means the stage did not produce the figure.
    * - t3
      - top
      - bench and mutants, seed 7 before and after three new tests, and the default draw: seed 7 90.0% / 70% before, 93.3% / 80% after; default 100% / 95% with 92 left, as in w8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t3 <t3_seed7_mutants.rst>`_
    * - e2
      - top
      - ECO 1 bench: LOCK_LOST model at every read of 0x018; bench 35.2 s (1.3% more simulated time); mutants 96.7% / 95%, survivor 18 answered, 92 a listed miss
@@ -319,5 +326,4 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - -
      - -
-     - `t3 <t3_seed7_mutants.rst>`_
      - `e2 <e2_eco_bench.rst>`_
