@@ -327,3 +327,13 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - -
      - `e2 <e2_eco_bench.rst>`_
+   * - t4
+     - top
+     - bench speed: the bench's own functions from 10.2% to 5.5% of the samples of restarts, 4.6% fewer instructions over the five runs with identical logs; mutants as in t3 (default 100% / 95%, seed 7 93.3% / 80%); sign-off's bench check 26.9 to 39.9 s on the shared machine, 30 s on a loaded one not reached
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `t4 <t4_bench_speed.rst>`_

@@ -160,7 +160,9 @@ give the same sha256 (`make views-checksums`).
 - The bench's five runs took 26.3 s of simulation together on a quiet machine
   before the tests of runs/t3, which add 2.56 us of simulated time (about
   2.3 s), and 29.6 to 48.3 s after them on a loaded one, against the 40 s
-  that sign-off asks for all runs.
+  that sign-off asks for all runs. The bench's own functions now take about 5%
+  of a run, half of their former share, and the lanes' logic nearly all the
+  rest, so the bench alone cannot bring a loaded run near 30 s (runs/t4).
 - The restart sweep of the top's bench has one clock step per lane; the lane
   sweep of runs/v1, with marker positions and pointer delays, read up to
   15.1 cycles on transmit and 16.9 on receive. Latencies are the RTL's.
