@@ -254,7 +254,11 @@ Software enables lanes with ``TX_ENABLE`` and ``RX_ENABLE`` (both reset to all
 ones), reads lock and FIFO error status, and reads the corrected and
 uncorrectable codeword counters, which it clears by writing them. The counters
 saturate, so a reader that polls less often than every 2^32 codewords per lane
-loses nothing but the excess.
+loses nothing but the excess. From release 1.1 on, ``LOCK_LOST`` keeps every
+fall of a lane's lock until software clears it with a W1C, so a lane that lost
+lock and relocked between two polls of ``LOCK_STATUS`` is still seen. Software
+that must tell release 1.0 from 1.1 reads ``IDENT`` (0x1FEC0001 or
+0x1FEC0002); on 1.0, 0x018 answers SLVERR and reads 0.
 
 SRAMs and power
 ---------------
