@@ -3,6 +3,9 @@
 ECO1_BUILD = build/eco1
 ECO1_TREE = $(ECO1_BUILD)/tree
 ECO1_PATCH = eco/eco1.patch
+
+# make signoff checks at its start that the patch can be applied.
+PREREQUISITE_COMMANDS += patch
 ECO1_CELLS = $(abspath $(ECO1_BUILD)/logic/eco_cells.tcl)
 ECO1_RESULTS = $(TOP_WORK)/results/asap7/ifec_top/eco1
 ECO1_REPORTS = $(TOP_WORK)/reports/asap7/ifec_top/eco1

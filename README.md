@@ -52,8 +52,8 @@ and throughput come from the RTL simulation.
 The project needs the installed `signoff` command, which is the project's
 sign-off, and the tools listed in [tools/README.rst](tools/README.rst)
 (synthesis, place and route, simulation, equivalence), with Verilator, Python 3,
-Debian's `python3-scipy` for the own drop analysis (run by `/usr/bin/python3`)
-and OpenROAD-flow-scripts in `$FLOW_HOME`. Make `build/` a link to a folder of
+Debian's `python3-scipy` for the own drop analysis (run by `/usr/bin/python3`),
+`patch` for the ECO's tree, and OpenROAD-flow-scripts in `$FLOW_HOME`. Make `build/` a link to a folder of
 its own (for example under `/var/cache`) before a long run.
 
 The test command, which CI runs on every landing:
