@@ -389,6 +389,9 @@ sources.VSS = [
 # end of bump sources
 
 # A read and a write of one SRAM entry in one cycle must fail the bench through the SRAM model.
+# The patch plants it in rtl/, and this configuration's bench reads the patched tree that make
+# copies from rtl/, so the fault's build makes that tree again.
 [[fault]]
 patch = "tests/faults/sram_collision.patch"
+build = "make eco1-tree"
 fails = "bench"
