@@ -84,6 +84,16 @@ eco1-picture:
 	DEF_FILE=$(ECO1_RESULTS)/6_final.def PICTURE=$(ECO1_REPORTS)/ifec_top_eco1.png $(ECO1_MAKE) \
 	  OPENROAD_EXE=$(TOP_PICTURE_TOOL) run RUN_SCRIPT=$(TOP_FLOW_DIR)/picture_routed.tcl RUN_LOG_NAME_STEM=picture_routed
 
+# The register strip and the east column, with the ECO's cells highlighted (doc/images). The
+# highlight needs the drawing tool's GUI mode, drawn off screen.
+.PHONY: eco1-picture-cells
+
+eco1-picture-cells:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO1_RESULTS)/6_final.def PICTURE=$(ECO1_REPORTS)/ifec_top_eco1_north.png \
+	  $(ECO1_MAKE) OPENROAD_EXE='$(TOP_PICTURE_TOOL) -gui' run RUN_SCRIPT=$(TOP_FLOW_DIR)/picture_eco1.tcl \
+	  RUN_LOG_NAME_STEM=picture_eco1
+	test -s $(ECO1_REPORTS)/ifec_top_eco1_north.png
+
 # The own checks of the top, run on the ECO top as on 1.0's, each into folders of its own.
 ECO1_CHECK_VARS = TOP_FINAL=$(ECO1_RESULTS) FLAT_DIR=build/eco1/flat FIGURES_DIR=build/eco1/figures \
   OFFSET_HANDOFF=build/eco1/figures/offset_table_handoff.csv SELF_TEST_DIR=build/eco1/flat/self_test \
