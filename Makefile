@@ -83,11 +83,12 @@ early: lane-early top-early
 # count from CI_STEP_THREADS (synthesis and equivalence keep their own 4). The top's function
 # checks start first with most threads, since their mutants take longest.
 CI_STEPS = top-function model fourstate fourstate-top bench-figures fifo-unit fifo-unit-fault signoff-lock \
-	lane-synth lane-gpl-ci lane-gpl-equivalence lane-early top-synth top-early lane-function eco1-function
+	lane-synth lane-gpl-ci lane-gpl-equivalence lane-early top-synth top-early lane-function eco1-function \
+	eco1-fourstate-top
 CI_THREADS ?= 15
 CI_STEP_THREADS = top-function:11 lane-function:4 fourstate:2 fourstate-top:2 bench-figures:2 fifo-unit:2 \
 	fifo-unit-fault:2 lane-synth:4 lane-gpl-ci:4 lane-gpl-equivalence:4 lane-early:4 top-synth:4 top-early:4 \
-	eco1-function:2
+	eco1-function:2 eco1-fourstate-top:2
 
 # steps that start once the named ones have passed
 CI_NEEDS = lane-gpl-ci:lane-synth lane-gpl-equivalence:lane-gpl-ci lane-early:lane-gpl-ci top-early:top-synth

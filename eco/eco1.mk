@@ -109,6 +109,15 @@ eco1-flat-timing eco1-targets-check eco1-offset-table eco1-ir-own eco1-views-qa:
 eco1-scan-shift:
 	$(MAKE) --no-print-directory scan-shift-top $(ECO1_CHECK_VARS)
 
+# The top bench's four-state scenarios run (make fourstate-top) on the patched tree: its RTL,
+# models and bench, with LOCK_LOST checked at every read as in the two-state runs.
+.PHONY: eco1-fourstate-top
+
+eco1-fourstate-top: eco1-tree
+	$(MAKE) --no-print-directory fourstate-top FOURSTATE_TOP_RTL=$(ECO1_TREE)/rtl \
+	  FOURSTATE_TOP_DIR=build/eco1/fourstate_top SIM_MODELS='$(addprefix $(ECO1_TREE)/,$(SIM_MODELS))' \
+	  FOURSTATE_TOP_BENCH='$(addprefix $(ECO1_TREE)/,$(FOURSTATE_TOP_BENCH))'
+
 # checksums of the ECO top's views, and their committed LEF and Liberty beside 1.0's
 ECO1_VIEW_FILES = $(call views_built,$(ECO1_RESULTS)/views,ifec_top,_lane_arrival.sdc)
 

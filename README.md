@@ -12,17 +12,52 @@ holds the lanes, 48 interleaver SRAMs and an AXI4-Lite register file.
 
 <img src="doc/images/ifec_top_routed.png" width="300" alt="routed top: eight lanes stacked north to south, each between its TX SRAM group on the west and its RX SRAM group on the east">
 
-This is **release 1.0**, built from commit 0d6249c. Both levels are
-**signed off**. One `make signoff` from a clean checkout of that commit, into
-an empty build folder, ended with all 19 steps passed: the lane's whole
-sign-off in modes `func` and `shift` gave SIGNOFF PASS (27 checks passed) and
-the top's SIGNOFF PASS (30 checks passed, the static IR drop among them), and
-every own check passed. `signoff run --release` then gave SIGNOFF PASS on each
-level (runs/w8). Nothing is open in `signoff/pending`. The RTL is frozen at
-commit df249a1, and the outline is fixed: the lane is 234.792 x 49.680 um and
-the die 309.960 x 436.192 um.
+This is **release 1.1**, built from commit cb438e1: ECO 1 on release 1.0's
+routed database. It adds the `LOCK_LOST` register at 0x018 (a sticky W1C
+record of every fall of a lane's transmit or receive lock) and raises `IDENT`
+to 0x1FEC0002; ports, pins, outline and every cell of 1.0 stay where they were
+(164 cells added, none moved, removed or resized). One `make signoff` from a
+clean checkout of that commit, into an empty build folder, built release 1.0
+and the ECO and ended with every step passed: SIGNOFF PASS for `ifec_lane`
+(27 checks passed), `ifec_top` (30) and `ifec_top_eco1` (31), and every own
+check on both tops. `signoff run --release` then gave SIGNOFF PASS on each of
+the three (runs/w9). All three are **signed off**; nothing is open in
+`signoff/pending`.
+
+Release 1.0 (commit 0d6249c, runs/w8) stays buildable bit for bit: `rtl/`,
+`constraints/` and the 1.0 flow scripts keep its content, and the ECO's RTL
+and bench changes are one patch, `eco/eco1.patch`, that make applies to a copy
+of the tree in the build folder. The ECO's stage, its scripts and its
+configuration only add files (`eco/`, `flow/top/eco1_*`,
+`signoff/ifec_top_eco1.toml`). The RTL of 1.0 is frozen at commit df249a1, and
+the outline is fixed: the lane is 234.792 x 49.680 um and the die 309.960 x
+436.192 um.
+
+### Release 1.1 against 1.0
+
+Both columns come from run w9, the whole sign-off of `ifec_top` and
+`ifec_top_eco1` and the own checks of each top (runs/e1 has the ECO's record).
+
+| Figure | 1.0 top | 1.1 top (ECO 1) |
+|---|---|---|
+| Setup WNS at SS, func / shift (TNS) | +85.0 / +259.2 ps (0) | +85.0 / +256.6 ps (0) |
+| Worst hold at FF, both modes | +0.8 ps | +9.3 ps |
+| Router violations, DRC beyond the stock classes, LVS | 0, 0, pass | 0, 0, pass |
+| Static IR drop, VDD / VSS (limit 2%) | 1.89% / 1.84% | 1.89% / 1.84% |
+| clk_cfg skew and insertion at SS (limits 100 and 600 ps) | 45.9 ps, 391.8 ps | 57.4 ps, 405.4 ps |
+| Power at TT on the workload | 561.4 mW | 561.4 mW |
+| Scan | 195 chains, 91,620 flops | 195 chains, 91,652 flops |
+| Frozen check against 1.0 (goals) | - | 164 cells added (at most 240), 0 removed, resized or moved, 1,788 nets rerouted (at most 2,500) |
+| Equivalence with the RTL | passes | eqcheck EQUIVALENT with the patched RTL; sign-off's equiv passes |
+| Mutants of the default draw, all / control | 100% / 95% | 100% / 95% |
+| Bench, all five runs (sign-off allows 40 s) | @BENCH10@ | @BENCH11@ |
 
 ## Targets and results
+
+The table gives release 1.0's figures from runs/w8. Run w9 repeated each of
+them on 1.0's rebuilt layouts (the top's power and drop moved by under 0.4%,
+since the bench changed), and the ECO top differs from 1.0's only as the
+table above shows.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,7 +102,9 @@ checks of both levels (`signoff run --only lock,design,bench,mutants,coverage`,
 each with its own `--out`), lane synthesis, the lane flow through its first
 global placement with the constraint, macro and supply checks and the
 floorplan check, the equivalence of that placed netlist with the RTL, top
-synthesis, and `signoff run --early` on both levels. The steps run side by
+synthesis, `signoff run --early` on both levels, and the ECO configuration's
+`lock,design,bench` and the four-state scenarios run on the patched tree
+(`make eco1-function`, `make eco1-fourstate-top`). The steps run side by
 side within 15 threads, each at a fixed thread count and with its log in
 `build/ci/`, and a step that reads another's results waits for it. A failed
 step prints the end of its log, and the run ends with a line `N passed, M
@@ -77,14 +114,17 @@ failed`. The top's mutants set the run's length, 14 to 25 minutes
     make signoff
 
 checks its prerequisites first, then rebuilds both levels from synthesis to GDS
-and their hand-off views, runs the whole sign-off of each level, then the
-project's own checks: flat timing
+and their hand-off views, applies ECO 1 to the rebuilt top (the patched tree,
+synthesis of the added logic, the ECO stage on the routed database, its views
+and picture, and eqcheck of its final netlist against the patched RTL), runs
+the whole sign-off of `ifec_lane`, `ifec_top` and `ifec_top_eco1`, then the
+project's own checks, on both tops where they concern the top: flat timing
 across the hierarchy in both modes, the targets that sign-off does not measure
 (SLVT share, hold-buffer area, utilization, channels, insertion delay, skew),
 the SRAM clock offset table and its hand-off copy, the scan shift through
 every chain, the own static drop analysis of the top, the QA of the hand-off
 views with their checksums, the four-state runs and the bench figures.
-`SIGNOFF_FLAGS` passes options such as `--record` or `--release` to the two
+`SIGNOFF_FLAGS` passes options such as `--record` or `--release` to the three
 whole sign-off runs.
 The first step, `make prerequisites`, takes a few seconds. It looks for every
 command that the steps call, for `$FLOW_HOME` with its asap7 platform, and for
@@ -96,11 +136,12 @@ module and interpreter.
 The steps of `make signoff` run side by side within 15 threads: the lane's sign-off beside the
 top's layout, the top's sign-off once the lane's has passed, since it reads
 the lane's power and verdict. `make views` writes the hand-off views (GDS,
-LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) of both levels from the
-routed databases, `make views-qa` checks them (pins, units, corners and the
+LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) of both levels and of the
+ECO top from the routed databases, `make views-qa` checks them (pins, units, corners and the
 top's port arcs against flat timing), and `make views-commit` copies the LEF
-and Liberty of both levels into `views/`, where sign-off's rebuilt check holds
-them equal to the built ones. Each stage of the build starts again only when
+and Liberty of both levels into `views/` (`make eco1-views-commit` the ECO
+top's into `views/eco1/`), where sign-off's rebuilt check holds them equal to
+the built ones. Each stage of the build starts again only when
 the content of its inputs changes. Both GDS files are written with zero dates
 in their library and structure headers, so two builds from the same database
 give the same sha256 (`make views-checksums`).
@@ -113,11 +154,12 @@ give the same sha256 (`make views-checksums`).
 | `model/` | the reference model, its self-test and the case generator |
 | `tests/cases/` | generated input and expected files for the bench |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
+| `eco/` | ECO 1: the RTL and bench patch, the added logic, and the make rules of its tree, stage, views and checks |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and view scripts of both levels |
 | `tools/` | rules and settings of the synthesis, equivalence, place-and-route and simulation tools |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes with the pin map, SRAM clock offset table, design review |
-| `views/` | LEF and Liberty (SS, TT, FF) of the lane and the top, generated by `make views` and copied by `make views-commit` |
+| `views/` | LEF and Liberty (SS, TT, FF) of the lane and the top, generated by `make views` and copied by `make views-commit`; the ECO top's in `views/eco1/` |
 | `runs/` | run table and records |
 | `designs/` | design files for sign-off, generated by `scripts/design_json.py` |
 | `scripts/` | the own checks (flat timing, targets, offsets, scan shift, bench figures, floorplan) and build helpers |
