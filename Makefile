@@ -90,8 +90,10 @@ CI_STEP_THREADS = top-function:11 lane-function:4 fourstate:2 fourstate-top:2 be
 	fifo-unit-fault:2 lane-synth:4 lane-gpl-ci:4 lane-gpl-equivalence:4 lane-early:4 top-synth:4 top-early:4 \
 	eco1-function:2 eco1-fourstate-top:2
 
-# steps that start once the named ones have passed
-CI_NEEDS = lane-gpl-ci:lane-synth lane-gpl-equivalence:lane-gpl-ci lane-early:lane-gpl-ci top-early:top-synth
+# steps that start once the named ones have passed (the ECO's four-state run after the step that
+# builds the patched tree, so that the two never write it at once)
+CI_NEEDS = lane-gpl-ci:lane-synth lane-gpl-equivalence:lane-gpl-ci lane-early:lane-gpl-ci top-early:top-synth \
+	eco1-fourstate-top:eco1-function
 
 ci:
 	scripts/run_steps.sh -j $(CI_THREADS) --threads '$(CI_STEP_THREADS)' --needs '$(CI_NEEDS)' $(CI_STEPS)

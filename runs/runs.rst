@@ -337,3 +337,23 @@ func unless noted; a dash means the stage did not produce the figure.
      - -
      - -
      - `t4 <t4_bench_speed.rst>`_
+   * - e1
+     - top
+     - ECO 1 on release 1.0's routed top: 164 cells added, none moved, removed or resized; 1,788 nets rerouted; hold at FF +0.8 to +9.3 ps; clk_cfg skew 45.9 to 57.4 ps
+     - +85.0 (ECO paths +133.3)
+     - 0
+     - +9.3 at FF
+     - -
+     - 0 (router, deck)
+     - 2,543.1 cells (2,519.8 in 1.0)
+     - `e1 <e1_eco1_layout.rst>`_
+   * - w9
+     - all
+     - release 1.1: make signoff from a clean checkout of cb438e1 with ECO 1; SIGNOFF PASS on ifec_lane, ifec_top and ifec_top_eco1, also with --release
+     - lane +33.2, top +85.0, ECO top +85.0
+     - 0
+     - lane +7.7, top +0.8, ECO top +9.3 at FF
+     - -
+     - 0 (router, deck)
+     - 135,202 die
+     - `w9 <w9_release_1_1.rst>`_
