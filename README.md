@@ -27,9 +27,11 @@ the three (runs/w9). All three are **signed off**; nothing is open in
 Release 1.0 (commit 0d6249c, runs/w8) stays buildable bit for bit: `rtl/`,
 `constraints/` and the 1.0 flow scripts keep its content, and the ECO's RTL
 and bench changes are one patch, `eco/eco1.patch`, that make applies to a copy
-of the tree in the build folder. The ECO's stage, its scripts and its
-configuration only add files (`eco/`, `flow/top/eco1_*`,
-`signoff/ifec_top_eco1.toml`). The RTL of 1.0 is frozen at commit df249a1, and
+of the tree in the build folder. The ECO edits no 1.0 flow script: its stage,
+scripts and configuration are added files (`eco/`, `flow/top/eco1_*`,
+`flow/top/config_eco1.mk`, `flow/top/picture_eco1.tcl`,
+`tools/eco1.mk`, `signoff/ifec_top_eco1.toml`), and the Makefile only includes
+their rules and adds the ECO's CI steps. The RTL of 1.0 is frozen at commit df249a1, and
 the outline is fixed: the lane is 234.792 x 49.680 um and the die 309.960 x
 436.192 um.
 
@@ -166,45 +168,69 @@ give the same sha256 (`make views-checksums`).
 
 ## Known weaknesses
 
-- The top's worst hold at FF is +0.8 ps in sign-off (+1.4 ps in flat
+- Release 1.0's worst hold at FF is +0.8 ps in sign-off (+1.4 ps in flat
   timing), on the scan path from a status register in lane 0's channel to the
-  next synchronizer on its chain. It passes, but with far less than the 20 ps
-  that the flow's hold repair aims for at global routing, and no stage after
-  routing repairs hold (runs/w8).
+  next synchronizer on its chain, far below the 20 ps that the flow's hold
+  repair aims for at global routing (runs/w8, w9). In release 1.1 the worst
+  hold at FF is +9.3 ps. No hold buffer made that margin: the ECO's clock gate
+  and flops load clk_cfg's tree above the launching register and slowed its
+  branch by 13.4 ps against 4.2 ps on the capturing one. A later change to
+  that tree could take it back (runs/e1).
+- The ECO's detailed route rewired 1,788 nets of 1.0 in the east column near
+  its cells, where 127 of 1.0's nets had pins that changed. The frozen check's
+  goal of 2,500 was set from the first builds, not from the plan's first
+  estimate of 200 (specification, runs/e1).
 - The port budgets of the top take the lanes' register arrival from a table
-  that `make lane-arrival` measures on the routed lane and top. The layout is
-  built with the committed table, and the table that the release layout gives
-  differs from it by up to 2.1 ps (lane 0's clk_lrx at SS). The smallest slacks
-  of the budgets that use it are +85.0 ps (setup at SS, the line TX outputs)
-  and +36.8 ps (hold at FF, the host RX inputs, flat timing). The regenerated
-  table is not committed, so that the next build stays the same as this one.
-- One mutant of the top's default draw survives the bench (100% of all, 95%
-  of control, runs/w8). Mutant 92 removes, in lane 6, the term of the receive
-  marker compare that counts three wrong bits in bits 40 to 43 with one in bits
-  44 to 47 as four, and no marker of the bench has that spread. With seed 7
-  the top's own bench catches 93.3% of all and 80% of control (runs/t3). Of
-  its survivors, 30 (a TX FIFO full test that is wrong for half of the write
-  pointer's states) is reachable and has no test yet. The other five (12, 95,
-  102, 106 and 110) change nothing that the ports show while clocks and
-  resets follow the specification, as argued in runs/t3, but no proof of them
-  has been decided.
+  that `make lane-arrival` measures on the routed lane and top. The layouts
+  are built with the committed table, and the table that the release layout
+  gives differs from it by up to 2.1 ps (lane 0's clk_lrx at SS). The smallest
+  slacks of the budgets that use it are +85.0 ps (setup at SS, the line TX
+  outputs) and +36.8 ps (hold at FF, the host RX inputs, flat timing). The
+  regenerated table is not committed, so that the next build stays the same
+  as this one. `make signoff` writes the 1.0 top's views before that step and
+  the ECO top's after it, so the two sets of views carry the committed and the
+  measured table.
+- One mutant of the top's default draw survives the bench, in 1.0 and in the
+  ECO configuration alike (100% of all, 95% of control, runs/w9). Mutant 92
+  removes, in lane 6, the term of the receive marker compare that counts three
+  wrong bits in bits 40 to 43 with one in bits 44 to 47 as four, and no marker
+  of the bench has that spread. With seed 7 the top's own bench catches 93.3%
+  of all and 80% of control (runs/t3). Of its survivors, 30 (a TX FIFO full
+  test that is wrong for half of the write pointer's states) is reachable and
+  has no test yet. The other five (12, 95, 102, 106 and 110) change nothing
+  that the ports show while clocks and resets follow the specification, as
+  argued in runs/t3, but no proof of them has been decided.
 - Two lane mutants survive the lane's benches (93.3%; 86.7% of all and 90.0%
   of control by the design's own bench alone, which binds at a release).
   Mutant 19 holds decoder 1's second-stage clock gate open. The 136-bit
   message register behind it then loads in every cycle, but every reader
   takes it only with `message1_valid`, the registered stage-1 valid that also
   enables the gate, so the change shows only on the RX SRAM write data while
-  the write enable is low. Sign-off's proof finds the lane's outputs unequal
-  and does not set it aside. Mutant 22 leaves one flag lane of the receive
-  gearbox unshifted at one shift level. It is reachable through the flagged
-  retries, sign-off's proof is undecided, and no test reaches it yet. The
-  seed-7 draw of the lane leaves 18 and 25, also misses (runs/t1).
-- The bench's five runs took 26.3 s of simulation together on a quiet machine
-  before the tests of runs/t3, which add 2.56 us of simulated time (about
-  2.3 s), and 29.6 to 48.3 s after them on a loaded one, against the 40 s
-  that sign-off asks for all runs. The bench's own functions now take about 5%
-  of a run, half of their former share, and the lanes' logic nearly all the
-  rest, so the bench alone cannot bring a loaded run near 30 s (runs/t4).
+  the write enable is low. Mutant 22 leaves one flag lane of the receive
+  gearbox unshifted at one shift level; it changes only a flag of the second
+  codeword in cycles where that codeword is not valid. `make
+  gearbox-flag-proof` proves the gearbox's outputs equal with and without it
+  (the decoder's part of the argument is read from its RTL, not proved), but
+  sign-off's own proof stops undecided at 8 time frames and still counts it
+  (runs/t2). The seed-7 draw of the lane leaves 18 and 25, also misses
+  (runs/t1).
+- The bench's five runs take @BENCHW@ of simulation together in sign-off's
+  bench check of the release run, on a machine busy with the run's other
+  steps, against the 40 s that sign-off allows. On a shared machine they took
+  26.9 to 39.9 s (runs/t4): the headroom asked for, about 30 s under load, is
+  not reached. The bench's own functions take about 5% of a run and the lanes'
+  logic nearly all the rest, so further time can only come from sharing the
+  runs' lock time, which changes the run list.
+- A stuck bit of a TX FIFO write pointer synchronizer shows at one restart
+  phase only, and ``restarts`` keeps release 1.0's order so that it is caught
+  (runs/t2). A restart at each phase of the 18-cycle schedule would test the
+  synchronizers properly, at a relock for each.
+- The ECO's bench checks a receive lock lost at rejected markers, and a
+  transmit lock lost at bad markers, in lane 2 only; the other lanes lose lock
+  by a lane reset and by a cleared enable. A fall and a W1C in one cycle are
+  tried on the transmit lock only, since the receive side's clock is not
+  locked to clk_cfg. The interface gives no bound for the receive lock's fall
+  after an `RX_ENABLE` clear, and the model takes the transmit one (runs/e2).
 - The restart sweep of the top's bench has one clock step per lane; the lane
   sweep of runs/v1, with marker positions and pointer delays, read up to
   15.1 cycles on transmit and 16.9 on receive. Latencies are the RTL's.
