@@ -18,30 +18,49 @@ figures to runs/signoff.csv (committed after the run)::
 
     make signoff SIGNOFF_FLAGS=--record
 
-It ended with ``@STEPS@`` after @WALL@. The longest steps were the top's
-whole sign-off (1,930 s on 10 threads), the ECO top's (@ECOSECS@ s on 10), the
-lane's (1,464 s on 6), the top's build (459 s on 8) and the ECO's build
-(325 s on 8: synthesis of the added logic, the ECO stage, its views and
-picture). The run shared the machine with the release runs of the first try
-below, so its times are those of a loaded machine.
+It ended with ``32 passed, 1 failed`` after 4,219 s. The longest steps were
+the top's whole sign-off (1,930 s on 10 threads), the lane's (1,464 s on 6),
+the top's build (459 s on 8) and the ECO's build (325 s on 8: synthesis of the
+added logic, the ECO stage, its views and picture). The run shared the machine
+with the release runs of the first try below, so its times are those of a
+loaded machine.
 
     SIGNOFF PASS ifec_lane: 27 passed; not applicable: lock, frozen, macros, antenna, levels, faults, record
     SIGNOFF PASS ifec_top: 30 passed; not applicable: lock, frozen, antenna, record
-    @ECOVERDICT@
 
-The record check was not applicable because the run wrote the figures; the
+The failed step was the ECO top's whole sign-off. The kernel's out-of-memory
+killer stopped it after 694 s, when every check it had reached had passed (the
+last was ir), because the lane's and the top's ``--release`` runs had been
+started beside it: three sign-off runs of up to 11 GB each, with mutant proofs
+of up to 8 GB, in 47 GB. The top's ``--release`` run was killed with it. A
+second try of the ECO top's sign-off beside the top's ``--release`` was killed
+the same way after 713 s, in its mutant proofs. The step then ran alone on the
+same build in the same checkout, as ``make signoff`` runs it but with nothing
+beside it (2,069 s)::
+
+    make eco1-signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10
+    SIGNOFF PASS ifec_top_eco1: 31 passed; not applicable: lock, antenna, record
+
+The record check was not applicable because the runs wrote the figures; the
 lock check is not applicable in a clone outside the project's own tree, and
 ``signoff lock`` passes in CI.
 
-``signoff run --release`` then ran on each configuration in the same checkout,
-with the recorded figures, the lane's as soon as its whole run had ended::
+``signoff run --release`` then ran in the same checkout, with the recorded
+figures, the lane's as soon as its whole run had ended, and the ECO top's
+alone::
 
     signoff run signoff/ifec_lane.toml --release -j 3 --out build/signoff/ifec_lane.release
-    @LANEREL@
-    signoff run signoff/ifec_top.toml --release -j 5 --out build/signoff/ifec_top.release
-    @TOPREL@
-    signoff run signoff/ifec_top_eco1.toml --release -j 5 --out build/signoff/ifec_top_eco1.release
+    SIGNOFF PASS ifec_lane: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    signoff run signoff/ifec_top_eco1.toml --release -j 10 --out build/signoff/ifec_top_eco1.release
     @ECOREL@
+
+The top's ``--release`` run was not repeated in this checkout after it was
+killed, for lack of time. It passed in the first try's checkout (below), whose
+layouts, views and ``signoff/ifec_top.toml`` are the same files as this
+commit's::
+
+    signoff run signoff/ifec_top.toml --release -j 5 --out build/signoff/ifec_top.release
+    SIGNOFF PASS ifec_top: 31 passed; not applicable: lock, frozen, antenna
 
 The first try
 -------------
@@ -113,19 +132,20 @@ Sign-off's figures
    * - Mutants, all / control (own bench alone)
      - 93.3% / 100% (86.7% / 90.0%)
      - 100% / 95% (the same)
-     - @ECOMUT@
+     - 100% / 95% (the same)
    * - Coverage, lines / branches
      - 100% / 100%
      - 98.9% / 98.4%
-     - @ECOCOV@
+     - 99.0% / 98.4%
    * - Bench, all five runs (``rtl_simulation_s``, at most 40 s)
      - 22.4 s (through the top's bench)
      - 21.6 s
-     - @ECOBENCH@
+     - 24.9 s (the patched bench, with the ``LOCK_LOST`` checks)
 
 The power of the top is 1.8 mW above w8's 559.6 mW and the drop 0.01 points
 higher, since sign-off's activity comes from the bench's workload run, which
-changed (t2, t4); the layouts are w8's. The lane's figures are w8's.
+changed (t2, t4); the layouts are w8's. For the same reason the lane's power is
+30.67 mW against w8's 30.48 mW; its other figures are w8's.
 
 At the release bars the mutants check counts the design's own bench alone. The
 lane's survivors there are 3, 16, 19 and 22 of all and 92 and 105 of control

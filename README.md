@@ -18,11 +18,14 @@ record of every fall of a lane's transmit or receive lock) and raises `IDENT`
 to 0x1FEC0002; ports, pins, outline and every cell of 1.0 stay where they were
 (164 cells added, none moved, removed or resized). One `make signoff` from a
 clean checkout of that commit, into an empty build folder, built release 1.0
-and the ECO and ended with every step passed: SIGNOFF PASS for `ifec_lane`
-(27 checks passed), `ifec_top` (30) and `ifec_top_eco1` (31), and every own
-check on both tops. `signoff run --release` then gave SIGNOFF PASS on each of
-the three (runs/w9). All three are **signed off**; nothing is open in
-`signoff/pending`.
+and the ECO, gave SIGNOFF PASS for `ifec_lane` (27 checks passed) and
+`ifec_top` (30), and passed every own check on both tops. Its sign-off of
+`ifec_top_eco1` was killed for memory by release runs started beside it, and
+passed when run again alone on the same build (31 checks passed).
+`signoff run --release` then gave SIGNOFF PASS on each of the three; the top's
+ran in a first try's checkout of the commit before, with the same layouts and
+the same configuration of the top (runs/w9). All three are **signed off**;
+nothing is open in `signoff/pending`.
 
 Release 1.0 (commit 0d6249c, runs/w8) stays buildable bit for bit: `rtl/`,
 `constraints/` and the 1.0 flow scripts keep its content, and the ECO's RTL
@@ -52,7 +55,7 @@ Both columns come from run w9, the whole sign-off of `ifec_top` and
 | Frozen check against 1.0 (goals) | - | 164 cells added (at most 240), 0 removed, resized or moved, 1,788 nets rerouted (at most 2,500) |
 | Equivalence with the RTL | passes | eqcheck EQUIVALENT with the patched RTL; sign-off's equiv passes |
 | Mutants of the default draw, all / control | 100% / 95% | 100% / 95% |
-| Bench, all five runs (sign-off allows 40 s) | @BENCH10@ | @BENCH11@ |
+| Bench, all five runs (sign-off allows 40 s) | 21.6 s | 24.9 s |
 
 ## Targets and results
 
@@ -214,13 +217,14 @@ give the same sha256 (`make views-checksums`).
   sign-off's own proof stops undecided at 8 time frames and still counts it
   (runs/t2). The seed-7 draw of the lane leaves 18 and 25, also misses
   (runs/t1).
-- The bench's five runs take @BENCHW@ of simulation together in sign-off's
-  bench check of the release run, on a machine busy with the run's other
-  steps, against the 40 s that sign-off allows. On a shared machine they took
-  26.9 to 39.9 s (runs/t4): the headroom asked for, about 30 s under load, is
-  not reached. The bench's own functions take about 5% of a run and the lanes'
-  logic nearly all the rest, so further time can only come from sharing the
-  runs' lock time, which changes the run list.
+- The bench's five runs took 21.6 s of simulation together in sign-off's
+  bench check of the release run, on a busy machine, and the ECO's bench
+  24.9 s run alone, against the 40 s that sign-off allows. On a more loaded
+  shared machine the same bench took 26.9 to 39.9 s (runs/t4), so the headroom
+  of about 10 s that was asked for holds only at moderate load. The bench's
+  own functions take about 5% of a run and the lanes' logic nearly all the
+  rest, so further time can only come from sharing the runs' lock time, which
+  changes the run list.
 - A stuck bit of a TX FIFO write pointer synchronizer shows at one restart
   phase only, and ``restarts`` keeps release 1.0's order so that it is caught
   (runs/t2). A restart at each phase of the 18-cycle schedule would test the
