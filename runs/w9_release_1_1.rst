@@ -52,7 +52,10 @@ alone::
     signoff run signoff/ifec_lane.toml --release -j 3 --out build/signoff/ifec_lane.release
     SIGNOFF PASS ifec_lane: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
     signoff run signoff/ifec_top_eco1.toml --release -j 10 --out build/signoff/ifec_top_eco1.release
-    @ECOREL@
+    SIGNOFF PASS ifec_top_eco1: 32 passed; not applicable: lock, antenna
+
+The lane's took 57 minutes beside the whole run, the ECO top's 35 minutes
+alone.
 
 The top's ``--release`` run was not repeated in this checkout after it was
 killed, for lack of time. It passed in the first try's checkout (below), whose
