@@ -138,3 +138,9 @@ A run of ``.ci/run`` with an empty HOME on a clean clone of commit 8aefbba,
 beside a whole ``make signoff`` on the same machine (its lane sign-off on 6
 threads), passed all 15 steps in 834 s (13.9 minutes): lane-function 305 s,
 top-function 834 s, the rest beside them.
+
+With the ECO's two steps (``eco1-function`` and, after it,
+``eco1-fourstate-top``), a run of ``.ci/run`` with an empty HOME on a clean
+clone of commit 1a15930, alone on the machine, passed all 17 steps in 819 s
+(13.7 minutes): top-function 818 s, lane-function 348 s, eco1-function 87 s,
+eco1-fourstate-top 7 s, the rest beside them.
