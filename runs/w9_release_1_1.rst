@@ -57,13 +57,13 @@ alone::
 The lane's took 57 minutes beside the whole run, the ECO top's 35 minutes
 alone.
 
-The top's ``--release`` run was not repeated in this checkout after it was
-killed, for lack of time. It passed in the first try's checkout (below), whose
-layouts, views and ``signoff/ifec_top.toml`` are the same files as this
-commit's::
+The top's ``--release`` run, killed with the ECO's sign-off, ran again last,
+alone, in the same checkout (36 minutes)::
 
-    signoff run signoff/ifec_top.toml --release -j 5 --out build/signoff/ifec_top.release
+    signoff run signoff/ifec_top.toml --release -j 10 --out build/signoff/ifec_top.release2
     SIGNOFF PASS ifec_top: 31 passed; not applicable: lock, frozen, antenna
+
+It had also passed in the first try's checkout (below), with the same result.
 
 The first try
 -------------

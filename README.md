@@ -22,9 +22,8 @@ and the ECO, gave SIGNOFF PASS for `ifec_lane` (27 checks passed) and
 `ifec_top` (30), and passed every own check on both tops. Its sign-off of
 `ifec_top_eco1` was killed for memory by release runs started beside it, and
 passed when run again alone on the same build (31 checks passed).
-`signoff run --release` then gave SIGNOFF PASS on each of the three; the top's
-ran in a first try's checkout of the commit before, with the same layouts and
-the same configuration of the top (runs/w9). All three are **signed off**;
+`signoff run --release` then gave SIGNOFF PASS on each of the three in the
+same checkout (runs/w9). All three are **signed off**;
 nothing is open in `signoff/pending`.
 
 Release 1.0 (commit 0d6249c, runs/w8) stays buildable bit for bit: `rtl/`,
