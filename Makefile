@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 # extra options of the whole sign-off runs, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-.PHONY: help model cases lint designs signoff-lock lane-function top-function signoff-function eco1-function \
+.PHONY: help model cases lint designs signoff-lock lane-function top-function signoff-function \
 	lane-early top-early early ci clean
 
 help:
@@ -20,7 +20,7 @@ help:
 	@echo "make ci               what CI runs"
 	@echo "make signoff          rebuild both levels to GDS, run sign-off and the own checks"
 	@echo "make prerequisites    commands, flow and Python modules that make signoff needs"
-	@echo "make views            hand-off views of both levels and of the ECO 1 top"
+	@echo "make views            hand-off views of both levels"
 	@echo "make views-qa         pins, units, corners and the top's port arcs of the views"
 	@echo "make views-commit     copy the built LEF and Liberty of both levels into views/"
 	@echo "make views-checksums  sha256 of every built view, for the release record"
@@ -58,13 +58,6 @@ lane-function:
 top-function:
 	$(SIGNOFF) run signoff/ifec_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ifec_top.function
 
-# ECO 1: the patched design's lock, design and bench checks; its mutants and coverage run in the
-# whole sign-off
-ECO1_FUNCTION_CHECKS ?= lock,design,bench
-
-eco1-function: eco1-tree
-	$(SIGNOFF) run signoff/ifec_top_eco1.toml -j $(SIGNOFF_CORES) --only $(ECO1_FUNCTION_CHECKS) --out $(BUILD)/signoff/ifec_top_eco1.function
-
 signoff-function: signoff-lock lane-function top-function
 
 # constraints and taps before routing: the lane on its first global placement,
@@ -83,17 +76,13 @@ early: lane-early top-early
 # count from CI_STEP_THREADS (synthesis and equivalence keep their own 4). The top's function
 # checks start first with most threads, since their mutants take longest.
 CI_STEPS = top-function model fourstate fourstate-top bench-figures fifo-unit fifo-unit-fault signoff-lock \
-	lane-synth lane-gpl-ci lane-gpl-equivalence lane-early top-synth top-early lane-function eco1-function \
-	eco1-fourstate-top
+	lane-synth lane-gpl-ci lane-gpl-equivalence lane-early top-synth top-early lane-function
 CI_THREADS ?= 15
 CI_STEP_THREADS = top-function:11 lane-function:4 fourstate:2 fourstate-top:2 bench-figures:2 fifo-unit:2 \
-	fifo-unit-fault:2 lane-synth:4 lane-gpl-ci:4 lane-gpl-equivalence:4 lane-early:4 top-synth:4 top-early:4 \
-	eco1-function:2 eco1-fourstate-top:2
+	fifo-unit-fault:2 lane-synth:4 lane-gpl-ci:4 lane-gpl-equivalence:4 lane-early:4 top-synth:4 top-early:4
 
-# steps that start once the named ones have passed (the ECO's four-state run after the step that
-# builds the patched tree, so that the two never write it at once)
-CI_NEEDS = lane-gpl-ci:lane-synth lane-gpl-equivalence:lane-gpl-ci lane-early:lane-gpl-ci top-early:top-synth \
-	eco1-fourstate-top:eco1-function
+# steps that start once the named ones have passed
+CI_NEEDS = lane-gpl-ci:lane-synth lane-gpl-equivalence:lane-gpl-ci lane-early:lane-gpl-ci top-early:top-synth
 
 ci:
 	scripts/run_steps.sh -j $(CI_THREADS) --threads '$(CI_STEP_THREADS)' --needs '$(CI_NEEDS)' $(CI_STEPS)
@@ -163,7 +152,7 @@ top-signoff:
 	$(SIGNOFF) run signoff/ifec_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)
 
 # hand-off views of both levels: GDS, LEF, Liberty SS/TT/FF, netlist, SPEF and SDC
-views: lane-views top-views eco1-views
+views: lane-views top-views
 
 -include tools/synthesis.mk
 -include tools/flow.mk
@@ -173,8 +162,6 @@ views: lane-views top-views eco1-views
 -include scripts/checks.mk
 -include scripts/arrival.mk
 -include scripts/views.mk
--include tools/eco1.mk
--include eco/eco1.mk
 # without the dash, so that a lost list stops make rather than shortening the check
 include tools/prerequisites.mk
 include scripts/prerequisites.mk

@@ -1,4 +1,6 @@
 # ECO 1: LOCK_LOST on release 1.0's routed top
+# It runs at release 1.1 (commit cb438e1). Later releases carry its patch in rtl/ and tb/, so make
+# no longer includes this file.
 
 ECO1_BUILD = build/eco1
 ECO1_TREE = $(ECO1_BUILD)/tree

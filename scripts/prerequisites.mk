@@ -3,7 +3,7 @@
 # Sign-off's runs build the benches with Verilator and read the RTL with Yosys for the mutants.
 # KLayout merges the flow's GDS, and OpenROAD draws the pictures. The team's tools are added by
 # tools/prerequisites.mk.
-PREREQUISITE_COMMANDS += $(SIGNOFF) verilator yosys openroad klayout timeout sha256sum
+PREREQUISITE_COMMANDS += $(SIGNOFF) verilator yosys openroad klayout timeout sha256sum patch
 
 PREREQUISITE_PATHS += $(FLOW_HOME)/Makefile $(FLOW_HOME)/platforms/asap7/config.mk \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM $(FLOW_HOME)/platforms/asap7/lef $(FLOW_HOME)/platforms/asap7/gds \

@@ -490,6 +490,104 @@ module ifec_tb_axi
     end
   endtask
 
+  // Two writes back to back, the second presented as soon as the first is taken, with bready held
+  // low for "hold" cycles of the first response, and a read taken in the second write's own cycle.
+  // The second write's cycle is then hold + 2 cycles after the first's.
+  task automatic write_pair_with_read(input logic [11:0] first_address, input logic [31:0] first_data,
+                                      input logic [3:0] first_strobes, input logic [11:0] second_address,
+                                      input logic [31:0] second_data, input logic [3:0] second_strobes,
+                                      input int hold, input logic [11:0] read_address,
+                                      output longint first_cycle, output longint second_cycle,
+                                      output logic [31:0] read_data, output logic [1:0] read_response,
+                                      output logic [1:0] first_response, output logic [1:0] second_response);
+    longint address_edge;
+    longint data_edge;
+    longint response_edge;
+    longint handshake_edge;
+
+    // first write
+    @(negedge clk_cfg);
+    s_axi_awaddr = first_address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = first_data;
+    s_axi_wstrb = first_strobes;
+    s_axi_wvalid = 1'b1;
+    address_edge = -1;
+    data_edge = -1;
+    while (address_edge < 0 || data_edge < 0) begin
+      @(posedge clk_cfg);
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_edge = edge_count;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        data_edge = edge_count;
+      end
+      @(negedge clk_cfg);
+      if (address_edge >= 0) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_edge >= 0) begin
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    handshake_edge = (address_edge > data_edge) ? address_edge : data_edge;
+    first_cycle = handshake_edge + 1;
+
+    // second write at once, the first response taken after the hold, the read in the second write's cycle
+    s_axi_awaddr = second_address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = second_data;
+    s_axi_wstrb = second_strobes;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = read_address;
+    address_edge = -1;
+    data_edge = -1;
+    response_edge = -1;
+    ar_edge = -1;
+    for (longint cycle = handshake_edge + 1; cycle <= handshake_edge + hold + 3; cycle++) begin
+      s_axi_bready = (cycle >= handshake_edge + hold + 2) && response_edge < 0;
+      s_axi_arvalid = (cycle == handshake_edge + hold + 3);
+      @(posedge clk_cfg);
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_edge = edge_count;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        data_edge = edge_count;
+      end
+      if (s_axi_bready && s_axi_bvalid) begin
+        response_edge = edge_count;
+        first_response = s_axi_bresp;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        ar_edge = edge_count;
+      end
+      @(negedge clk_cfg);
+      if (address_edge >= 0) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_edge >= 0) begin
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (address_edge < 0 || data_edge < 0 || response_edge < 0) begin
+      bench_fail($sformatf("AXI: second write not taken or first response not taken within %0d cycles", hold + 3));
+    end
+    second_cycle = response_edge + 1;
+    if (address_edge >= second_cycle || data_edge >= second_cycle) begin
+      second_cycle = ((address_edge > data_edge) ? address_edge : data_edge) + 1;
+    end
+    if (ar_edge != second_cycle) begin
+      bench_fail($sformatf("AXI: read meant for the second write's cycle %0d taken in cycle %0d", second_cycle,
+                           ar_edge));
+    end
+    take_write_response(second_response);
+    take_read_response(read_data, read_response);
+  endtask
+
   // read and check, with the expected response
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected,
                              input logic [1:0] expected_response, input string what);
