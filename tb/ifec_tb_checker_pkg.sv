@@ -450,6 +450,9 @@ package ifec_tb_checker_pkg;
       tx_state = TX_VALID;
       tx_stream_state = tx_level_before;
       tx_valid_cycle = core_cycles;
+      if (tx_read_lock_cycle >= 0 && tx_read_word0_cycle < 0) begin
+        tx_read_word0_cycle = core_cycles;
+      end
       tx_file_stream = tx_first_stream && (tx_file_words > 0);
       tx_first_stream = 1'b0;
       tx_starts[lane]++;
@@ -638,6 +641,18 @@ package ifec_tb_checker_pkg;
       if (bits[49:0] == AM_GROUP && (!tx_switch_from_valid || tx_idle_count == 3)) begin
         tx_run = 0;
         tx_start_stream(bits, levels);
+        return;
+      end
+      if (bits == IDLE_LINE_WORD && tx_idle_count == 2) begin
+        if (tx_switch_from_valid) begin
+          bench_fail($sformatf("%s TX: a third idle word after the valid stream, so filler leaves a cycle late",
+                               lane_text()));
+        end else begin
+          bench_fail($sformatf("%s TX: a third idle word after filler, so the valid stream leaves a cycle late",
+                               lane_text()));
+        end
+        tx_state = TX_LOST;
+        tx_idle_count = 3;
         return;
       end
       bench_fail($sformatf("%s TX: after the idle words of a switch from %s, line word %h", lane_text(),
@@ -1010,6 +1025,10 @@ package ifec_tb_checker_pkg;
         rx_history_count = rx_history_count + taken;
         bench_note($sformatf("%s RX: the branches took %0d valid words of the stream before", lane_text(), taken));
       end
+      if (rx_short_merging) begin
+        rx_short_words = taken;
+        rx_short_merging = 1'b0;
+      end
       rx_old_valid = 1'b0;
       rx_candidate_low = 0;
       rx_candidates = 64'd1;
@@ -1154,6 +1173,70 @@ package ifec_tb_checker_pkg;
       end
     endfunction
 
+    // A receive lock cut short by a cleared RX_ENABLE. Its first valid words may have gone through
+    // the deinterleaver into the RX FIFO before the lock fell, and none of them may reach the host
+    // after the next lock, whose host word 0 comes first. The branches keep those words, so the
+    // relock is judged with the short lock as the stream before it, and the relock's data tells how
+    // many words it left there.
+    localparam int RX_SHORT_LINE_WORDS = 40;
+    longint rx_short_marker = -1;
+    bit rx_short_seen;
+    bit rx_short_ready;
+    bit rx_short_merging;
+    longint rx_short_words = -1;
+
+    function void rx_lock_cut(input longint marker);
+      rx_short_marker = marker;
+      rx_short_seen = 1'b0;
+      rx_short_ready = 1'b0;
+      rx_short_merging = 1'b0;
+      rx_short_words = -1;
+      rx_drop_allowed_until = NEVER;
+      rx_resync_expected = 1'b0;
+      rx_may_end_unlocked = 1'b1;
+    endfunction
+
+    // the relock after a short lock that never reached the host: every word of the stream before
+    // it did, and the short lock becomes the stream before the relock
+    function void rx_short_lock_unseen();
+      if (rx_stream_active && rx_words_made > 0) begin
+        if (rx_candidates != 64'd1 || rx_candidate_low != 0) begin
+          bench_fail($sformatf("%s RX: the stream before line word %0d left its branch count open", lane_text(),
+                               rx_short_marker));
+        end
+        for (int k = 0; k < 256; k++) begin
+          rx_old_words[k] = rx_stream_words[k];
+        end
+        rx_old_made = rx_words_made;
+        rx_old_valid = 1'b1;
+        rx_merge_history(rx_out_next);
+      end
+      rx_lock_word = rx_short_marker;
+      rx_bit_origin = 2 * (100 * rx_short_marker + rx_offset);
+      rx_next_codeword = 0;
+      rx_message_buffer = '0;
+      rx_message_fill = 0;
+      rx_words_made = 0;
+      rx_stop_word = rx_short_marker + RX_SHORT_LINE_WORDS;
+      rx_stream_active = 1'b1;
+      rx_stream_codewords = 0;
+      rx_process();
+      rx_out_next = 0;
+      rx_short_ready = 1'b1;
+    endfunction
+
+    // a word of the short lock at htx after the relock
+    function bit rx_short_stale(input logic [199:0] data);
+      for (longint index = 0; index < 4 && index < rx_words_made; index++) begin
+        if (rx_expected(index, 0) == data) begin
+          bench_fail($sformatf("%s RX: htx word after the relock is host word %0d of the lock at line word %0d, which RX_ENABLE ended",
+                               lane_text(), index, rx_short_marker));
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function void rx_start_stream(input logic [199:0] data);
       longint marker;
       logic [199:0] aligned;
@@ -1180,6 +1263,16 @@ package ifec_tb_checker_pkg;
       if (rx_expected_lock >= 0 && marker != rx_expected_lock) begin
         bench_fail($sformatf("%s RX: locked at line word %0d, expected the marker at %0d", lane_text(), marker,
                              rx_expected_lock));
+      end
+      if (rx_short_marker >= 0 && marker > rx_short_marker) begin
+        if (!rx_short_seen && !rx_short_ready) begin
+          rx_short_lock_unseen();
+        end
+        // the relock's stream starts with the first word that is not a stale one
+        if (!rx_short_seen && rx_short_stale(data)) begin
+          return;
+        end
+        rx_short_merging = 1'b1;
       end
       if (rx_stream_active && rx_history_count + rx_words_made > 0) begin
         for (int k = 0; k < 256; k++) begin
@@ -1222,6 +1315,13 @@ package ifec_tb_checker_pkg;
       window_reset(2);
       window_reset(3);
       bench_note($sformatf("%s RX: locked at line word %0d", lane_text(), marker));
+      if (marker == rx_short_marker) begin
+        rx_short_seen = 1'b1;
+        rx_stop_word = rx_short_marker + RX_SHORT_LINE_WORDS;
+        rx_drop_allowed_until = NEVER;
+      end else if (rx_short_merging) begin
+        rx_short_marker = -1;
+      end
       rx_compare(data);
     endfunction
 
@@ -1245,6 +1345,194 @@ package ifec_tb_checker_pkg;
     endfunction
 
 
+
+    // ---------------------------------------------------------------------------
+    // TX FIFO read side after a restart of the host RX side
+    //
+    // From the release of rst_hrx_n to the lock, the model follows what the specification gives
+    // for the FIFO and the transmit lock: words written from the fifth clk_hrx edge, the write
+    // pointer and ready flag seen through two clk_core flops, the start at START_FILL words, the
+    // read schedule of 17 takes and one idle cycle, the fill trim in the first 48 idle cycles and
+    // the marker compare one cycle after each take, which realigns the schedule at every match.
+    // It gives the schedule position of the lock-giving match and the cycle r in which tx_lock
+    // rises, and the restart trials hold r against the cycle in which line word 0 leaves.
+    localparam int TX_READ_IDLE = 17;
+    localparam int TX_READ_START_FILL = 3;
+    localparam int TX_READ_TRIM_SLOTS = 48;
+    localparam int TX_READ_TRIM_FILL = 3;
+    localparam int TX_READ_LOCK_MARKERS = 3;
+
+    bit tx_read_on;
+    int tx_read_edges;
+    real tx_read_ready_time;
+    real tx_write_times [$];
+    longint tx_read_first_word;
+    real tx_read_previous_edge;
+    int tx_read_seen;
+    longint tx_read_count;
+    bit tx_read_primed;
+    int tx_read_position;
+    int tx_read_slots;
+    bit tx_read_dipped;
+    bit tx_read_present;
+    longint tx_read_present_word;
+    bit tx_read_confirming;
+    int tx_read_good;
+    int tx_read_marker_position;
+
+    // outcome of the last restart that the model followed
+    longint tx_read_lock_cycle = -1;
+    int tx_read_lock_position;
+    bit tx_read_lock_take;
+    bit tx_read_early_idle_match;
+    string tx_read_lost;
+    longint tx_read_word0_cycle = -1;
+
+    function void tx_read_start();
+      tx_read_on = 1'b1;
+      tx_read_edges = 0;
+      tx_read_ready_time = -1.0;
+      tx_write_times.delete();
+      tx_read_first_word = -1;
+      tx_read_previous_edge = last_core_edge;
+      tx_read_seen = 0;
+      tx_read_count = 0;
+      tx_read_primed = 1'b0;
+      tx_read_position = 0;
+      tx_read_slots = TX_READ_TRIM_SLOTS;
+      tx_read_dipped = 1'b1;
+      tx_read_present = 1'b0;
+      tx_read_confirming = 1'b0;
+      tx_read_good = 0;
+      tx_read_marker_position = 0;
+      tx_read_lock_cycle = -1;
+      tx_read_lock_position = -1;
+      tx_read_lock_take = 1'b0;
+      tx_read_early_idle_match = 1'b0;
+      tx_read_lost = "";
+      tx_read_word0_cycle = -1;
+    endfunction
+
+    function void tx_read_give_up(input string reason);
+      tx_read_on = 1'b0;
+      tx_read_lost = reason;
+    endfunction
+
+    // write side: the ready flag rises at the third clk_hrx edge after the release and words are
+    // taken from the fifth on
+    function void tx_read_hrx_edge(input real time_ns);
+      tx_read_edges++;
+      if (tx_read_edges == 3) begin
+        tx_read_ready_time = time_ns;
+      end
+      if (tx_read_edges >= 5) begin
+        if (!hrx_driven) begin
+          tx_read_give_up("a host word was missing");
+          return;
+        end
+        if (tx_read_first_word < 0) begin
+          tx_read_first_word = hrx_driven_index;
+        end
+        tx_write_times.push_back(time_ns);
+      end
+    endfunction
+
+    // One clk_core cycle. The synchronized values of this cycle are those that the first flop
+    // caught at the edge before, and an edge of clk_hrx at the same instant is caught one edge
+    // later.
+    function void tx_read_core_edge(input real time_ns);
+      real caught;
+      bit running;
+      int fill;
+      bit started;
+      bit idle;
+      bit trim;
+      bit take;
+      bit realign;
+      bit match;
+      bit at_marker;
+      caught = tx_read_previous_edge;
+      tx_read_previous_edge = time_ns;
+      while (tx_read_seen < tx_write_times.size() && tx_write_times[tx_read_seen] < caught) begin
+        tx_read_seen++;
+      end
+      running = tx_read_ready_time >= 0.0 && tx_read_ready_time < caught;
+      fill = tx_read_seen - int'(tx_read_count);
+      started = tx_read_primed && running;
+      idle = started && tx_read_position == TX_READ_IDLE;
+      trim = tx_read_slots != 0 && !tx_read_dipped;
+      take = started && (tx_read_position != TX_READ_IDLE || trim);
+
+      // compare of the word taken in the cycle before
+      realign = 1'b0;
+      if (!running) begin
+        tx_read_confirming = 1'b0;
+        tx_read_good = 0;
+        tx_read_marker_position = 0;
+      end else if (tx_read_present) begin
+        match = aligned_host(tx_read_present_word) == AM_WORD;
+        at_marker = tx_read_marker_position == 0;
+        tx_read_marker_position = (tx_read_marker_position == TX_MARKER_PERIOD - 1) ? 0 : tx_read_marker_position + 1;
+        if (!tx_read_confirming) begin
+          if (match) begin
+            tx_read_confirming = 1'b1;
+            tx_read_good = 1;
+            tx_read_marker_position = 1;
+            realign = 1'b1;
+          end else if (tx_read_marker_position == 0) begin
+            tx_read_give_up("the search slipped");
+            return;
+          end
+        end else if (at_marker && match) begin
+          realign = 1'b1;
+          tx_read_good++;
+        end else if (at_marker) begin
+          tx_read_give_up("a confirm marker did not match");
+          return;
+        end
+      end
+      if (realign && tx_read_good == TX_READ_LOCK_MARKERS) begin
+        tx_read_lock_cycle = core_cycles + 1;
+        tx_read_lock_position = tx_read_position;
+        tx_read_lock_take = take;
+        tx_read_on = 1'b0;
+        return;
+      end
+      if (realign && idle && !take) begin
+        tx_read_early_idle_match = 1'b1;
+      end
+      if (take && fill <= 0) begin
+        tx_read_give_up("the FIFO ran empty");
+        return;
+      end
+
+      // registers
+      tx_read_primed = running && (tx_read_primed || fill >= TX_READ_START_FILL);
+      if (!started) begin
+        tx_read_position = 0;
+        tx_read_slots = TX_READ_TRIM_SLOTS;
+        tx_read_dipped = 1'b1;
+      end else begin
+        if (idle) begin
+          if (tx_read_slots != 0) begin
+            tx_read_slots--;
+          end
+          tx_read_dipped = fill <= TX_READ_TRIM_FILL;
+        end else if (fill <= TX_READ_TRIM_FILL) begin
+          tx_read_dipped = 1'b1;
+        end
+        if (realign) begin
+          tx_read_position = take ? 2 : 1;
+        end else begin
+          tx_read_position = (tx_read_position == TX_READ_IDLE) ? 0 : tx_read_position + 1;
+        end
+      end
+      tx_read_present = take;
+      tx_read_present_word = tx_read_first_word + tx_read_count;
+      if (take) begin
+        tx_read_count++;
+      end
+    endfunction
 
     // ---------------------------------------------------------------------------
     // clock edges seen by the lane agent
@@ -1271,6 +1559,9 @@ package ifec_tb_checker_pkg;
         host_capture[hrx_driven_index % RING] = time_ns;
         host_capture_index[hrx_driven_index % RING] = hrx_driven_index;
       end
+      if (tx_read_on) begin
+        tx_read_hrx_edge(time_ns);
+      end
       if (tx_state == TX_VALID) begin
         window_step(0, hrx_driven);
       end
@@ -1293,6 +1584,9 @@ package ifec_tb_checker_pkg;
       end
       if (core_reset_edges >= RESET_ACTED_EDGES) begin
         core_judged = 1'b1;
+      end
+      if (tx_read_on) begin
+        tx_read_core_edge(time_ns);
       end
     endfunction
 
@@ -1724,8 +2018,11 @@ package ifec_tb_checker_pkg;
     endfunction
 
     function void rx_enabled(input int words_ahead);
-      longint marker;
-      marker = rx_next + words_ahead;
+      rx_enabled_at(rx_next + words_ahead);
+    endfunction
+
+    // the new stream starts with a marker at a given line word
+    function void rx_enabled_at(input longint marker);
       rx_pending_origin = 100 * marker + rx_offset;
       rx_expected_lock = marker + 2 * RX_MARKER_PERIOD;
       rx_drop_allowed_until = 0.0;

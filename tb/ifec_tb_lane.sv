@@ -230,6 +230,33 @@ module ifec_tb_lane
     model.htx_scale = 1.0;
   endtask
 
+  // rst_hrx_n held for a number of clk_hrx cycles while clk_hrx runs at another rate, from lead
+  // cycles before the release to tail cycles after it; the read side model follows the restart
+  task automatic hrx_reset_in_step(input real scale, input int lead, input int held, input int tail);
+    @(negedge clk_hrx);
+    #(0.05ns);
+    if (lead > held) begin
+      model.tx_disturbed(lead + tail + 100);
+      model.hrx_scale = scale;
+      repeat (lead - held) @(negedge clk_hrx);
+      #(0.05ns);
+      model.hrx_reset_begin(held);
+      rst_hrx_n = 1'b0;
+      repeat (held) @(negedge clk_hrx);
+    end else begin
+      model.hrx_reset_begin(held);
+      rst_hrx_n = 1'b0;
+      repeat (held - lead) @(negedge clk_hrx);
+      model.hrx_scale = scale;
+      repeat (lead) @(negedge clk_hrx);
+    end
+    #(0.05ns);
+    rst_hrx_n = 1'b1;
+    model.tx_read_start();
+    repeat (tail) @(negedge clk_hrx);
+    model.hrx_scale = 1.0;
+  endtask
+
   // lane resets a number of cycles of their own clock from now, for resets during clock steps
   task automatic pulse_hrx_reset_after(input int cycles);
     repeat (cycles) @(negedge clk_hrx);
@@ -257,6 +284,12 @@ module ifec_tb_lane
     @(negedge clk_lrx);
     #(0.05ns);
     model.rx_enabled(words_ahead);
+  endtask
+
+  task automatic rx_enabled_at(input longint marker);
+    @(negedge clk_lrx);
+    #(0.05ns);
+    model.rx_enabled_at(marker);
   endtask
 
 endmodule

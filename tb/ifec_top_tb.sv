@@ -1358,7 +1358,8 @@ module ifec_top_tb;
 
   // ---------------------------------------------------------------------------
   // restarts: in every lane, FIFO starts during clock steps with the latency after each held to
-  // the limits, then eight missing host words while locked and two RX FIFO underflows
+  // the limits, then eight missing host words while locked, two RX FIFO underflows, and the
+  // stepped and cut restarts below
 
   function automatic void latency_checks(input bit on);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1456,6 +1457,256 @@ module ifec_top_tb;
       expected_fifo_errors = '0;
     end
     wait_settled(8'hFF, 8'hFF, 1500.0, "RX data after the clk_htx steps");
+    run_stepped_and_cut_restarts();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // restarts cut short or stepped: in every lane a transmit restart during a 5% fast clk_hrx
+  // step, whose lock-giving match may fall in the read schedule's idle cycle, and a receive lock
+  // that RX_ENABLE ends 0 to 12 clk_lrx cycles after the third marker, each followed by a relock
+
+  // The step's tail sets how many trims fall between the second and the third marker; one trim
+  // moves the third marker to position 16 and its match into the idle cycle. The tails span the
+  // range in which the lanes' restarts meet that case.
+  localparam int TX_TRIAL_TAIL = 554;
+  localparam int RX_CUT_LATEST = 12;
+
+  // the latest clk_cfg edge and the edge that ended the latest RX_ENABLE write
+  real cfg_edge_time;
+  longint cfg_edge_number;
+  real rx_enable_write_time = -1.0;
+
+  real tx_trial_scale [LANES];
+  int tx_trial_lead [LANES];
+  int tx_trial_held [LANES];
+  int tx_trial_tail [LANES];
+  longint rx_cut_marker [LANES];
+
+  task automatic tx_restart_trial(input int lane);
+    tx_trial_scale[lane] = 0.953 + 0.0007 * real'(lane);
+    tx_trial_lead[lane] = (37 * lane) % 96;
+    tx_trial_held[lane] = 18 + (3 * lane) % 8;
+    tx_trial_tail[lane] = TX_TRIAL_TAIL + 4 * lane;
+    `ON_LANE(lane, hrx_reset_in_step(tx_trial_scale[lane], tx_trial_lead[lane], tx_trial_held[lane],
+                                     tx_trial_tail[lane]))
+  endtask
+
+  // Every lane's lock match position from the read side model, against the line. The model is in
+  // step with a lane when line word 0 leaves in cycle r + 6 of its r. A lock matched in the idle
+  // cycle is a hit also with word 0 one cycle later: the line check has judged the idle words of
+  // that switch already, and the model cannot tell a late stream from a late tx_lock.
+  task automatic tx_restart_report();
+    ifec_tb_lane_checker model;
+    int hits;
+    int in_step;
+    longint word0;
+    string take_text;
+    hits = 0;
+    in_step = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      model = lane_model(lane);
+      if (model.tx_read_lock_cycle < 0) begin
+        bench_note($sformatf("TX restart trial: lane %0d, the read side model lost the restart: %s", lane,
+                             model.tx_read_lost));
+        continue;
+      end
+      word0 = model.tx_read_word0_cycle - model.tx_read_lock_cycle;
+      if (model.tx_read_lock_take) begin
+        take_text = "with a take";
+      end else begin
+        take_text = "without a take";
+      end
+      bench_note($sformatf("TX restart trial: lane %0d, clk_hrx %0.2f%% fast from %0d cycles before the release of a %0d cycle rst_hrx_n to %0d after it: lock match in schedule position %0d %s, line word 0 in cycle r + %0d",
+                           lane, 100.0 * (1.0 / tx_trial_scale[lane] - 1.0), tx_trial_lead[lane], tx_trial_held[lane],
+                           tx_trial_tail[lane], model.tx_read_lock_position, take_text, word0));
+      if (model.tx_read_word0_cycle < 0) begin
+        continue;
+      end
+      if (model.tx_read_lock_position == 17 && !model.tx_read_lock_take && !model.tx_read_early_idle_match) begin
+        if (word0 == 6 || word0 == 7) begin
+          hits++;
+        end
+      end else if (word0 == 6) begin
+        in_step++;
+      end
+    end
+    bench_note($sformatf("TX restart trials: %0d of %0d with the lock match in the read schedule's idle cycle, %0d others with line word 0 in cycle r + 6",
+                         hits, LANES, in_step));
+    if (hits == 0) begin
+      bench_fail("TX restart trials: no lock match fell in the read schedule's idle cycle");
+    end
+  endtask
+
+  // Each lane's new stream is placed so that its third marker is captured a chosen number of
+  // clk_lrx cycles before the end of one planned write cycle. A lane's clk_lrx phase adds a part
+  // of a cycle to its target. Cuts 1 to 3 cycles after the marker leave one or two words of the
+  // lock in the RX FIFO, so most lanes are put there; the others spread over the rest of the range.
+  localparam real RX_CUT_TARGET [LANES] = '{0.0, 1.0, 1.0, 2.0, 2.0, 4.0, 7.0, 11.0};
+
+  task automatic rx_plan_cut(output longint cut_edge);
+    ifec_tb_lane_checker model;
+    longint last [LANES];
+    real last_time [LANES];
+    real target [LANES];
+    real needed;
+    real edge_time;
+    real earliest;
+    needed = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      model = lane_model(lane);
+      last[lane] = model.rx_captured_count - 1;
+      last_time[lane] = model.rx_capture_time(last[lane]);
+      target[lane] = RX_CUT_TARGET[lane];
+      // the first marker at least 80 words ahead, which leaves time for the enable write
+      earliest = last_time[lane] + (real'(model.rx_next + 80 + 2 * RX_MARKER_PERIOD - last[lane]) + target[lane]) *
+                 model.lrx_period;
+      if (earliest > needed) begin
+        needed = earliest;
+      end
+    end
+    cut_edge = cfg_edge_number + longint'($ceil((needed - cfg_edge_time) / (2.0 * core_period)));
+    edge_time = cfg_edge_time + real'(cut_edge - cfg_edge_number) * 2.0 * core_period;
+    for (int lane = 0; lane < LANES; lane++) begin
+      model = lane_model(lane);
+      rx_cut_marker[lane] = last[lane] + longint'($floor((edge_time - target[lane] * model.lrx_period - last_time[lane]) /
+                                                         model.lrx_period));
+    end
+  endtask
+
+  task automatic rx_cut_trials();
+    ifec_tb_lane_checker model;
+    longint cut_edge;
+    logic [1:0] response;
+    real offset;
+    int cases;
+    real limit;
+    bit done;
+    string host_text;
+
+    // every receive lock ends and every RX FIFO runs dry
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model(lane).rx_disabled();
+    end
+    u_axi.expect_write(ADDR_RX_ENABLE, 32'h00000000, 4'b0001, RESP_OKAY, "RX_ENABLE every lane off");
+    expected_fifo_errors[31:24] = 8'hFF;
+    wait_cycles(60);
+    check_fifo_errors("after RX_ENABLE cleared on every lane");
+    u_axi.expect_write(ADDR_FIFO_ERRORS, 32'hFF000000, 4'b1000, RESP_OKAY, "W1C of the RX underflow bits");
+    expected_fifo_errors[31:24] = '0;
+
+    // new streams, and the write that clears RX_ENABLE just after their third markers
+    wait_clear_of_markers(100);
+    rx_plan_cut(cut_edge);
+    for (int lane = 0; lane < LANES; lane++) begin
+      `ON_LANE(lane, rx_enabled_at(rx_cut_marker[lane] - 2 * RX_MARKER_PERIOD))
+    end
+    u_axi.expect_write(ADDR_RX_ENABLE, 32'h000000FF, 4'b0001, RESP_OKAY, "RX_ENABLE every lane on");
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model(lane).rx_lock_cut(rx_cut_marker[lane]);
+    end
+    u_axi.write_at(cut_edge - 1, ADDR_RX_ENABLE, 32'h00000000, 4'b0001, 0, 0, response);
+    if (response != RESP_OKAY || u_axi.aw_edge != cut_edge - 1 || u_axi.w_edge != cut_edge - 1) begin
+      bench_fail($sformatf("RX_ENABLE clear meant for clk_cfg edge %0d taken at %0d and %0d, resp %0d", cut_edge - 1,
+                           u_axi.aw_edge, u_axi.w_edge, response));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      model = lane_model(lane);
+      offset = (rx_enable_write_time - model.rx_capture_time(rx_cut_marker[lane])) / model.lrx_period;
+      bench_note($sformatf("RX cut trial: lane %0d, RX_ENABLE write cycle ends %0.2f clk_lrx cycles after line word %0d, the third marker, is captured",
+                           lane, offset, rx_cut_marker[lane]));
+      if (model.rx_capture_time(rx_cut_marker[lane]) < 0.0 || offset < 0.0 || offset > real'(RX_CUT_LATEST)) begin
+        bench_fail($sformatf("RX cut trial: lane %0d cut %0.2f cycles after its third marker, outside 0 to %0d", lane,
+                             offset, RX_CUT_LATEST));
+      end
+    end
+
+    // relock
+    wait_cycles(110);
+    wait_clear_of_markers(80);
+    open_rx_latency_windows();
+    `EVERY_LANE(rx_enabled(64))
+    u_axi.expect_write(ADDR_RX_ENABLE, 32'h000000FF, 4'b0001, RESP_OKAY, "RX_ENABLE every lane on again");
+    wait_settled(8'h00, 8'hFF, 1600.0, "RX relock after the cut locks");
+
+    // The relock's data tells how many words of the cut lock went into the branches, and the
+    // latency including the 126-word branch needs as many words of the relock.
+    limit = now() + 400.0;
+    do begin
+      done = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_model(lane).rx_short_words < 0 || lane_model(lane).rx_out_next <= branch_delay(3)) begin
+          done = 1'b0;
+        end
+      end
+      if (!done) begin
+        wait_cycles(8);
+      end
+    end while (!done && now() < limit);
+    cases = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      model = lane_model(lane);
+      if (model.rx_short_seen) begin
+        host_text = "and htx carried them";
+      end else begin
+        host_text = "and htx carried none of them";
+      end
+      bench_note($sformatf("RX cut trial: lane %0d, %0d words of the cut lock left the deinterleaver, %s", lane,
+                           model.rx_short_words, host_text));
+      if (model.rx_short_words < 0) begin
+        bench_fail($sformatf("RX cut trial: lane %0d, the relock's data left open how many words the cut lock sent",
+                             lane));
+      end
+      if (model.rx_short_words > 0 && !model.rx_short_seen) begin
+        cases++;
+      end
+      expected_fifo_errors[24 + lane] = model.rx_short_seen;
+    end
+    bench_note($sformatf("RX cut trials: %0d of %0d left words in an RX FIFO that never started", cases, LANES));
+    if (cases == 0) begin
+      bench_fail("RX cut trials: no cut lock left words in an RX FIFO that had not started");
+    end
+    report_latencies("relock after a lock cut short", 8'h00, 8'hFF);
+    check_fifo_errors("after the relocks");
+  endtask
+
+  function automatic void open_tx_latency_windows();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model(lane).tx_beyond_worst = 0.0;
+      lane_model(lane).tx_including_worst = 0.0;
+    end
+  endfunction
+
+  function automatic void open_rx_latency_windows();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_model(lane).rx_beyond_worst = 0.0;
+      lane_model(lane).rx_including_worst = 0.0;
+    end
+  endfunction
+
+  task automatic run_stepped_and_cut_restarts();
+    latency_checks(1'b0);
+    fork
+      begin
+        fork
+          tx_restart_trial(0);
+          tx_restart_trial(1);
+          tx_restart_trial(2);
+          tx_restart_trial(3);
+          tx_restart_trial(4);
+          tx_restart_trial(5);
+          tx_restart_trial(6);
+          tx_restart_trial(7);
+        join
+        latency_checks(1'b1);
+        open_tx_latency_windows();
+        wait_settled(8'hFF, 8'h00, 2000.0, "TX relock after the restarts in a clk_hrx step");
+        wait_cycles(200);
+        report_latencies("restart in a 5% clk_hrx step", 8'hFF, 8'h00);
+        tx_restart_report();
+      end
+      rx_cut_trials();
+    join
+    expect_lock_lost(16'hFFFF, "LOCK_LOST after the stepped and cut restarts");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1645,6 +1896,7 @@ module ifec_top_tb;
       end
       ADDR_RX_ENABLE: begin
         if (strobes[0]) begin
+          rx_enable_write_time = now();
           fallen = rx_enable_seen & ~data[7:0];
           rx_enable_seen = data[7:0];
           for (int lane = 0; lane < LANES; lane++) begin
@@ -1796,6 +2048,8 @@ module ifec_top_tb;
   end
 
   always @(posedge clk_cfg) begin
+    cfg_edge_time = now();
+    cfg_edge_number = u_axi.edge_count;
     if (run_started) begin
       lock_lost_edge(u_axi.edge_count);
     end
@@ -1954,7 +2208,7 @@ module ifec_top_tb;
     case (test_name)
       "scenarios": watchdog_ns = 7500.0;
       "resets": watchdog_ns = 9000.0;
-      "restarts": watchdog_ns = 9000.0;
+      "restarts": watchdog_ns = 12000.0;
       "faults": watchdog_ns = 9000.0;
       default: watchdog_ns = 5000.0;
     endcase
