@@ -474,6 +474,7 @@ module ifec_lane
     .lrx_reset        (lrx_reset),
     .write_data       (fifo_write_data),
     .write_enable     (fifo_write_enable),
+    .rx_lock          (rx_lock),
     .write_running    (),
     .overflow_toggle  (rx_overflow_toggle),
     .clk_htx          (clk_htx),

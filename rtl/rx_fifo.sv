@@ -5,7 +5,8 @@
 // in the TX FIFO. The reader cannot go faster than every cycle, so the write side trims
 // the fill instead: once it sees the reader running after a flush, it drops the word after
 // each of its first RX_TRIM_SLOTS idle cycles when its fill has stayed above RX_TRIM_FILL
-// since the idle cycle before.
+// since the idle cycle before. Words of a receive lock that ended before the reader started
+// are flushed on the write side, so they never lead the next lock's stream.
 module rx_fifo
   import ifec_pkg::*;
 (
@@ -13,6 +14,7 @@ module rx_fifo
   input  logic                 lrx_reset,
   input  logic [WORD_BITS-1:0] write_data,
   input  logic                 write_enable,
+  input  logic                 rx_lock,
   output logic                 write_running,
   output logic                 overflow_toggle,
 
@@ -28,6 +30,7 @@ module rx_fifo
   localparam logic [4:0] LAST_COUNT = 5'(FIFO_POINTER_STATES - 1);
   localparam logic [4:0] ZERO_GRAY = fifo_gray(5'd0);
   localparam logic [4:0] FLUSH_START = 5'(FIFO_FLUSH_CYCLES - 1);
+  localparam logic [4:0] STALE_QUIET_CYCLES = 5'd16;
 
   function automatic logic [4:0] pointer_distance(input logic [4:0] ahead, input logic [4:0] behind);
     logic [5:0] difference;
@@ -61,6 +64,8 @@ module rx_fifo
   logic                    trim_armed;
   logic                    fill_low;
   logic                    fill_dipped;
+  logic [4:0]              quiet_cycles;
+  logic                    stale_flush;
 
   // read side: pointer, ready flag, synchronizers
   logic                    read_ready;
@@ -126,6 +131,21 @@ module rx_fifo
   assign overflow = write_attempt & full;
   assign write_count_next = (write_count == LAST_COUNT) ? 5'd0 : write_count + 5'd1;
 
+  // Stale words. After the receive lock falls, words still in the pipeline arrive for a few
+  // cycles. If the reader has not been seen to move 16 cycles after the last of them, its
+  // start fill was never reached, so the words left are flushed without an error. A fill of
+  // three words starts the reader and shows its pointer here within about 11 cycles.
+  always_ff @(posedge clk_lrx) begin
+    if (lrx_reset || write_enable) begin
+      quiet_cycles <= 5'd0;
+    end else if (quiet_cycles != STALE_QUIET_CYCLES) begin
+      quiet_cycles <= quiet_cycles + 5'd1;
+    end
+  end
+
+  assign stale_flush = !rx_lock && write_running && !reader_seen && (write_count != 5'd0)
+      && (quiet_cycles == STALE_QUIET_CYCLES);
+
   // write ready flag
   always_ff @(posedge clk_lrx) begin
     if (lrx_reset) begin
@@ -136,6 +156,9 @@ module rx_fifo
       write_ready <= 1'b0;
       write_flush_count <= FLUSH_START;
       overflow_toggle <= ~overflow_toggle;
+    end else if (stale_flush) begin
+      write_ready <= 1'b0;
+      write_flush_count <= FLUSH_START;
     end else if (write_flush_count != 5'd0) begin
       write_flush_count <= write_flush_count - 5'd1;
     end else begin

@@ -4,7 +4,8 @@
 // current symbol offset into an aligned word. The next cycle compares that word with the
 // marker and runs search, confirm and lock, slipping the offset by one symbol after a marker
 // period without a match. Words leave zeroed and not valid unless the lock holds, and the
-// first valid word is the marker whose match gave lock.
+// first valid word is the marker whose match gave lock. A lock whose match falls in the idle
+// cycle takes effect one cycle later, together with word 1, so the stream keeps its cycle rule.
 module tx_am_lock
   import ifec_pkg::*;
 (
@@ -77,6 +78,8 @@ module tx_am_lock
   logic       slip;
   logic       word_valid;
   logic       frame_start;
+  logic       lock_pending;
+  logic       lock_pending_next;
 
   // read schedule
   assign fifo_read_idle = fifo_read_started && (period_position == 5'(IDLE_POSITION));
@@ -192,12 +195,19 @@ module tx_am_lock
     slip = 1'b0;
     word_valid = 1'b0;
     frame_start = 1'b0;
+    lock_pending_next = 1'b0;
 
     if (!tx_enable || !fifo_running) begin
       lock_state_next = SEARCH;
       marker_position_next = '0;
       good_markers_next = '0;
       bad_markers_next = '0;
+    end else if (lock_pending) begin
+      // The marker is still in aligned_word, since the idle cycle took no word.
+      lock_state_next = LOCKED;
+      bad_markers_next = '0;
+      word_valid = 1'b1;
+      frame_start = 1'b1;
     end else if (compare_enable) begin
       marker_position_next = marker_position_step;
       case (lock_state)
@@ -214,7 +224,9 @@ module tx_am_lock
         CONFIRM: begin
           if (at_marker && marker_match) begin
             realign = 1'b1;
-            if (good_markers == 2'(LOCK_GOOD_MARKERS - 1)) begin
+            if (good_markers == 2'(LOCK_GOOD_MARKERS - 1) && !fifo_read_take) begin
+              lock_pending_next = 1'b1;
+            end else if (good_markers == 2'(LOCK_GOOD_MARKERS - 1)) begin
               lock_state_next = LOCKED;
               bad_markers_next = '0;
               word_valid = 1'b1;
@@ -257,6 +269,7 @@ module tx_am_lock
       lock_tracking <= 1'b0;
       lock_word_valid <= 1'b0;
       lock_frame_start <= 1'b0;
+      lock_pending <= 1'b0;
     end else begin
       lock_state <= lock_state_next;
       marker_position <= marker_position_next;
@@ -266,6 +279,7 @@ module tx_am_lock
       lock_tracking <= lock_state_next != SEARCH;
       lock_word_valid <= word_valid;
       lock_frame_start <= frame_start;
+      lock_pending <= lock_pending_next;
     end
   end
 

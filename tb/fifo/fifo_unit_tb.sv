@@ -114,6 +114,7 @@ module fifo_unit_tb;
     .lrx_reset        (lrx_reset),
     .write_data       (write_data),
     .write_enable     (write_enable),
+    .rx_lock          (1'b1),
     .write_running    (write_running),
     .overflow_toggle  (rx_overflow_toggle),
     .clk_htx          (clk_htx),
