@@ -65,8 +65,7 @@ Port budgets
 
 The block meets these budgets at the slow corner with 5% OCV, 27 ps of setup
 and 8 ps of hold uncertainty. Each input is driven by a BUFx4 and each output
-loaded with 10 fF, except the host TX and line TX data outputs, which are
-loaded with 20 fF. Delays are from the port's own clock at the port.
+is loaded with 10 fF. Delays are from the port's own clock at the port.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +254,8 @@ ones), reads lock and FIFO error status, and reads the corrected and
 uncorrectable codeword counters, which it clears by writing them. The counters
 saturate, so a reader that polls less often than every 2^32 codewords per lane
 loses nothing but the excess. From release 1.1 on, ``LOCK_LOST`` keeps every
-fall of a lane's lock until software clears it with a W1C, so a lane that lost
-lock and relocked between two polls of ``LOCK_STATUS`` is still seen. Software
+fall of a lane's lock that ``LOCK_STATUS`` shows until software clears it
+with a W1C, so a lane that lost lock and relocked between two polls of ``LOCK_STATUS`` is still seen. Software
 that must tell release 1.0 from 1.1 reads ``IDENT`` (0x1FEC0001 or
 0x1FEC0002); on 1.0, 0x018 answers SLVERR and reads 0.
 

@@ -296,8 +296,9 @@ apply after ``rst_cfg_n``.
      - 0
      - uncorrectable codewords of lane i, both decoders
 
-Unused bits read as 0. A read or write of an address not in the map gets
-SLVERR, reads return 0, and writes change nothing. Writes to RO registers are
+Unused bits read as 0. An address whose bits [1:0] are not zero is not in
+the map. A read or write of an address not in the map gets SLVERR, reads
+return 0, and writes change nothing. Writes to RO registers are
 ignored with OKAY. ``WSTRB`` selects bytes for ``TX_ENABLE``, ``RX_ENABLE``,
 ``FIFO_ERRORS`` and ``LOCK_LOST``; a counter is cleared by a write with any
 strobe bit set.
@@ -312,8 +313,10 @@ Lock loss
 when the lane has locked again by the time ``LOCK_STATUS`` is read. A bit is
 set in the clk_cfg cycle after the matching synchronized bit of
 ``LOCK_STATUS`` falls, whatever the cause: lost markers, a FIFO flush, a lane
-reset or a cleared enable. The bit then stays set through the relock until
-software writes a 1 to it. A W1C works as for ``FIFO_ERRORS``. A 1 with
+reset or a cleared enable. A lock shorter than a clk_cfg cycle, such as one
+that a flush or a cleared enable ends at once, may never show in
+``LOCK_STATUS`` and may then set no bit. A set bit stays set through the
+relock until software writes a 1 to it. A W1C works as for ``FIFO_ERRORS``. A 1 with
 ``WSTRB[0]`` clears a bit of [7:0], a 1 with ``WSTRB[1]`` a bit of [15:8], and
 ``WSTRB[3:2]`` clear nothing. A byte store that the interconnect copies onto
 all four byte lanes (0xFFFFFFFF with one strobe bit) therefore clears only its
@@ -345,8 +348,9 @@ handshakes, and that cycle is the write's cycle in the table of requests that
 meet below. The write response is valid from the cycle after, so ``bvalid``
 is first high two cycles after the later handshake. A read returns
 the register's value in the cycle of its address handshake, and its data is
-valid from the next cycle. Each channel's valid may wait for ready, as
-the protocol allows. Every ready is low while clk_cfg is in reset and for at
+valid from the next cycle. A read address is taken only while no read
+response waits, so ``arready`` is low while ``rvalid`` is high. Each
+channel's valid may wait for ready, as the protocol allows. Every ready is low while clk_cfg is in reset and for at
 most four cycles after ``rst_cfg_n`` rises.
 
 A response holds its ``bresp`` and ``bvalid`` (or ``rresp``, ``rdata`` and
@@ -394,12 +398,14 @@ lock are in the specification. A reset is held for at least 16 ns.
      - idle words and filler, then the lock as after power-up
    * - ``TX_ENABLE`` bit i low
      - the lane's TX bit of ``LOCK_STATUS`` is low 16 clk_cfg cycles after
-       the write's response, and ``ltx<i>_data`` carries filler
+       the write's ``bvalid`` rises, and ``ltx<i>_data`` carries filler
      - the search starts at offset 0, and the lock comes at the third marker
        after the bit is set
    * - ``RX_ENABLE`` bit i low
-     - the RX bit falls, no codeword is counted and the RX FIFO runs dry,
-       which sets the lane's RX underflow bit of ``FIFO_ERRORS``
+     - the RX bit falls, no new codeword is counted and the RX FIFO runs
+       dry, which sets the lane's RX underflow bit of ``FIFO_ERRORS`` if its
+       read side had started; words of a lock that ended before then are
+       flushed without an error and never reach ``htx<i>_data``
      - the receive search starts at offset 0 with the next word
 
 None of these sets a bit of ``FIFO_ERRORS`` except the RX underflow of a
@@ -415,10 +421,12 @@ ports and in ``FIFO_ERRORS``:
   ``hrx<i>_valid`` cycles or more ends the valid stream on ``ltx<i>_data``
   with the last word that was taken, sets the lane's TX underflow bit and
   drops the TX bit of ``LOCK_STATUS``.
-* The fill trim and the start fill keep the latency of every word within the
-  specification's limits after every start, also after a start during a
-  clock step of a few percent and after a receive relock while clk_htx runs
-  3% slow. Such starts raise no FIFO error, so ``FIFO_ERRORS`` stays 0.
+* The fill trim and the start fill keep the latency within the
+  specification's limits after every start for every word launched once the
+  clocks are back on their frequency lock, also after a start during a clock
+  step of a few percent and after a receive relock while clk_htx runs 3%
+  slow. A word launched during such a step can wait longer. Such starts raise
+  no FIFO error, so ``FIFO_ERRORS`` stays 0.
 * A received marker whose group has at most three wrong bits counts as a
   marker in every lock state, wherever the bits lie in the group, and one
   with four or more never does. The receive lock therefore comes at the third

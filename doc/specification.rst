@@ -146,7 +146,11 @@ The lock compares every word that the FIFO's read side takes, including the
 extra words of a fill trim (see `Fill trim after a start`_). At every marker
 match in search and confirm, the read schedule is set so that the marker word
 holds position 0 of its 18-cycle period, and a locked marker word therefore
-always does.
+always does. The match is seen in the cycle after the marker word is taken, and
+that cycle normally takes word 1. When it is the schedule's idle cycle and no
+trim takes a word in it, the lock takes effect one cycle later, in the cycle
+that takes word 1, so ``tx_lock`` rises one cycle later and the valid stream
+keeps the cadence of `Stream switch`_.
 
 Interleaver
 ~~~~~~~~~~~
@@ -154,11 +158,13 @@ Interleaver
 The interleaver has four branches of 50-bit groups. Group ``g`` of valid word
 ``n`` goes to branch ``g``, whose delay is ``D = 0, 42, 84, 126`` words for
 ``g = 0, 1, 2, 3``. Output word ``n`` holds, in group ``g``, group ``g`` of valid
-word ``n - D[g]``. Where ``n - D[g]`` is below zero the group is all zeros.
-Branch delays count valid words. A branch's pointers advance only on a valid
-word, and its stored words survive a lock drop; only a core reset empties it.
-(After a relock the delayed branches therefore still return groups from the
-previous valid stream until they have been written with D new words.)
+word ``n - D[g]``. Here ``n`` counts valid words since the last core reset,
+across every lock, not from each lock. Where ``n - D[g]`` is below zero, that
+is before D valid words have passed since that reset, the group is all zeros.
+A branch's pointers advance only on a valid word, and its stored words
+survive a lock drop; only a core reset empties it. After a relock the delayed
+branches therefore still return groups from the previous valid stream until
+they have been written with D new words.
 
 Each delayed branch of a lane is one two-port SRAM at the top level: a
 ``fakeregfile_64x64`` for D = 42 and a ``fakeregfile_128x64`` for D = 84 and
@@ -352,9 +358,10 @@ Each lane has two decoders. A cycle carries 0, 1 or 2 codewords, 25 in every
 codeword of a cycle goes to decoder 0 and the second to decoder 1. The parity
 bits are stripped, the messages are joined into 200-bit words, and the
 deinterleaver delays group ``g`` by ``126 - D[g]`` words (126, 84, 42, 0), so each
-group sees 126 words in all. Groups that come from before the first valid
-word, or from an empty branch, are all zeros, as on transmit. The resulting
-host words go to the host through the RX FIFO with ``htx_valid`` high.
+group sees 126 words in all. Words are numbered as on transmit but from the
+last clk_lrx reset, across every lock, so a group is all zeros only until as
+many valid words as its delay have passed since that reset. The resulting host
+words go to the host through the RX FIFO with ``htx_valid`` high.
 
 Counts
 ~~~~~~
@@ -432,6 +439,17 @@ the fill is then trimmed as described below.
 
 While the TX FIFO is not running the transmit lock is dropped. While the RX
 FIFO is not running, ``htx_valid`` is low.
+
+Words that the deinterleaver still delivers after the receive lock falls are
+written as usual. If the read side has not started by then, those words would
+wait for the next lock and leave ahead of its word 0, so the write side
+flushes them: when the receive lock is low, 16 clk_lrx cycles have passed
+without an arriving word, the write side holds words, and it has not seen the
+read pointer move, it drops its ready flag for 16 cycles as after an error, but
+without toggling its error output. A fill of ``START_FILL`` words starts the
+read side and shows its pointer moving within about 11 clk_lrx cycles, so a
+lock that ends with the reader running still runs dry and underflows as
+described above.
 
 Fill trim after a start
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,8 +568,9 @@ Lane enables
 synchronized in the lane. They reset to 1, so a clk_cfg reset alone never
 stops traffic on an enabled lane. While ``tx_enable`` is low the transmit lock
 is held in search at offset 0 and the line carries filler; while
-``rx_enable`` is low the receive lock is held the same way, no word reaches the
-RX FIFO and no codeword is counted.
+``rx_enable`` is low the receive lock is held the same way, no new word reaches the
+RX FIFO and no new codeword is counted. A codeword already in the decoder when
+the receive lock falls is still counted.
 
 Latency and throughput
 ----------------------
@@ -583,7 +602,8 @@ after a reset of clk_htx alone). The fill trim after every start removes those
 words. A sweep of the lane with its line looped back (runs/v1) measured at most
 15.1 cycles on transmit and 16.9 on receive after restarts during clock steps,
 against 14.5 and 15.9 after starts with locked clocks, so the limits hold after
-every start.
+every start for every word launched once the clocks are back on their
+frequency lock. A word launched while a clock step lasts can wait longer.
 
 Throughput is the fewest words carried per 1,000 cycles of a port's own clock,
 over every lane and data port, after lock. With the clocks frequency-locked it
