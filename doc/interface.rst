@@ -470,11 +470,19 @@ Requests that meet
        cycles after the reset, and no bit of ``LOCK_LOST`` is set by either
        edge
 
-Changes from release 1.0
-------------------------
+Changes from earlier releases
+-----------------------------
 
-Release 1.1 is ECO 1 of the register file. Address 0x018 was unmapped in
-release 1.0, so reads and writes there got SLVERR and reads returned 0. It now
-holds ``LOCK_LOST`` and answers OKAY to reads and writes. ``IDENT`` reads
-0x1FEC0002 instead of 0x1FEC0001. Nothing else has changed at the ports or
-in the register map.
+Release 1.1 changed the register file. Address 0x018 was unmapped in release
+1.0, so reads and writes there got SLVERR and reads returned 0. It now holds
+``LOCK_LOST`` and answers OKAY to reads and writes. ``IDENT`` reads 0x1FEC0002
+instead of 0x1FEC0001.
+
+Release 1.2 changes two cases at the data ports. After a receive lock that
+ended before the RX FIFO's read side started, the next lock's first word at
+``htx<i>_data`` is its own host word 0; release 1.1 could send one or two
+words of the ended lock ahead of it. A transmit lock whose match falls in the
+TX read schedule's idle cycle raises ``tx_lock`` a cycle later and sends its
+stream with two idle words, as every other lock does; release 1.1 sent three
+and every line word a cycle late. ``IDENT`` still reads 0x1FEC0002, and the
+ports and the register map are unchanged.

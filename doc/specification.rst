@@ -972,10 +972,14 @@ a die other than 309.960 x 436.192 um (135,202 um2).
 ECO 1 on the routed top
 -----------------------
 
-ECO 1 is made on release 1.0's routed top as a functional ECO, so that
-integration keeps the layout it has placed. The RTL change stands as a patch in
-``eco/`` and is applied to a copy of the tree; ``rtl/`` and the 1.0 flow build
-release 1.0 unchanged. The ECO stage starts from 1.0's final database and
+``LOCK_LOST`` first came as ECO 1, a functional ECO on release 1.0's routed
+top that made release 1.1. Release 1.2 repairs the lane, so both levels are
+laid out again, and the register is now part of ``rtl/``. The ECO's patch,
+stage scripts and sign-off configuration (``eco/``, ``flow/top/eco1_*``,
+``flow/top/config_eco1.mk``, ``tools/eco1.mk``,
+``signoff/ifec_top_eco1.toml``) stay in the tree but are no longer part of
+the build or CI; they run at commit cb438e1, whose tree still builds release
+1.0's database for them. The stage starts from 1.0's final database and
 changes it as follows.
 
 * The register file's flops are found by their names. The added logic is
@@ -1044,11 +1048,18 @@ Interfaces
 Ports, registers and the outcome of colliding requests are given in the
 interface description.
 
-Changes from release 1.0
-------------------------
+Changes from earlier releases
+-----------------------------
 
-ECO 1 adds the sticky lock-loss register ``LOCK_LOST`` at 0x018, where release
-1.0 answered SLVERR, and raises the revision in ``IDENT`` from 1 to 2
+Release 1.1 added the sticky lock-loss register ``LOCK_LOST`` at 0x018, where
+release 1.0 answered SLVERR, and raised the revision in ``IDENT`` from 1 to 2
 (0x1FEC0002). Its bits are set by falls of ``LOCK_STATUS`` as described under
-`Lock status and lock loss`_. The datapath, the lanes, the other registers and
-the ports are unchanged.
+`Lock status and lock loss`_.
+
+Release 1.2 changes two units of the lane. The RX FIFO flushes the words of a
+receive lock that ended before its read side started (`Flush and reset of a
+FIFO`_), which release 1.1 handed to the host ahead of the next lock's word 0.
+A transmit lock whose match falls in the read schedule's idle cycle takes
+effect a cycle later (`Transmit lock`_), where release 1.1 sent that valid
+stream one cycle late, with three idle words. ``IDENT`` still reads
+0x1FEC0002. The ports, the register map and the outline are unchanged.
