@@ -1491,8 +1491,9 @@ package ifec_tb_checker_pkg;
           return;
         end
       end
+      // a lock matched in the idle cycle with no take takes effect a cycle later, with word 1
       if (realign && tx_read_good == TX_READ_LOCK_MARKERS) begin
-        tx_read_lock_cycle = core_cycles + 1;
+        tx_read_lock_cycle = (idle && !take) ? core_cycles + 2 : core_cycles + 1;
         tx_read_lock_position = tx_read_position;
         tx_read_lock_take = take;
         tx_read_on = 1'b0;

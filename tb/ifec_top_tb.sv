@@ -1491,22 +1491,18 @@ module ifec_top_tb;
                                      tx_trial_tail[lane]))
   endtask
 
-  // Every lane's lock match position from the read side model, against the line. The model is in
-  // step with a lane when line word 0 leaves in cycle r + 6 of its r. A lock matched in the idle
-  // cycle is a hit also with word 0 one cycle later: the line check has judged the idle words of
-  // that switch already, and the model cannot tell a late stream from a late tx_lock.
+  // Every lane's lock from the read side model against the line: line word 0 must leave in cycle
+  // r + 6 of the model's r, and the trials must hold a lock matched in the idle cycle.
   task automatic tx_restart_report();
     ifec_tb_lane_checker model;
     int hits;
-    int in_step;
     longint word0;
     string take_text;
     hits = 0;
-    in_step = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       model = lane_model(lane);
-      if (model.tx_read_lock_cycle < 0) begin
-        bench_note($sformatf("TX restart trial: lane %0d, the read side model lost the restart: %s", lane,
+      if (model.tx_read_lock_cycle < 0 || model.tx_read_word0_cycle < 0) begin
+        bench_fail($sformatf("TX restart trial: lane %0d, the read side model lost the restart (%s)", lane,
                              model.tx_read_lost));
         continue;
       end
@@ -1519,19 +1515,16 @@ module ifec_top_tb;
       bench_note($sformatf("TX restart trial: lane %0d, clk_hrx %0.2f%% fast from %0d cycles before the release of a %0d cycle rst_hrx_n to %0d after it: lock match in schedule position %0d %s, line word 0 in cycle r + %0d",
                            lane, 100.0 * (1.0 / tx_trial_scale[lane] - 1.0), tx_trial_lead[lane], tx_trial_held[lane],
                            tx_trial_tail[lane], model.tx_read_lock_position, take_text, word0));
-      if (model.tx_read_word0_cycle < 0) begin
-        continue;
+      if (word0 != 6) begin
+        bench_fail($sformatf("lane %0d TX: line word 0 of the valid stream in cycle r + %0d after a restart", lane,
+                             word0));
       end
       if (model.tx_read_lock_position == 17 && !model.tx_read_lock_take && !model.tx_read_early_idle_match) begin
-        if (word0 == 6 || word0 == 7) begin
-          hits++;
-        end
-      end else if (word0 == 6) begin
-        in_step++;
+        hits++;
       end
     end
-    bench_note($sformatf("TX restart trials: %0d of %0d with the lock match in the read schedule's idle cycle, %0d others with line word 0 in cycle r + 6",
-                         hits, LANES, in_step));
+    bench_note($sformatf("TX restart trials: %0d of %0d with the lock match in the read schedule's idle cycle", hits,
+                         LANES));
     if (hits == 0) begin
       bench_fail("TX restart trials: no lock match fell in the read schedule's idle cycle");
     end
