@@ -131,9 +131,12 @@ interleaver branch delay; "including" adds it for the group that waits in the
 126-word branch on that side, 133.9 to 134.5 cycles more. Each figure is the
 worst over the words in its window: the sustained workload (``test=workload``),
 the first words after a lane domain reset in mid-traffic (``test=resets``)
-and the restarts during clock steps (``test=restarts``). The limits are 16
-clk_core cycles on transmit and 18 clk_lrx cycles on receive, beyond the
-branch delay. In ``test=resets`` rst_hrx_n goes together with rst_lrx_n and
+and the restarts during clock steps (``test=restarts``). The last column of
+each table comes from the restarts that run l2 added: on transmit a restart
+whose lock match may fall in the read schedule's idle cycle, on receive the
+relock after a lock that ``RX_ENABLE`` ended a few cycles after it began.
+The limits are 16 clk_core cycles on transmit and 18 clk_lrx cycles on
+receive, beyond the branch delay. In ``test=resets`` rst_hrx_n goes together with rst_lrx_n and
 rst_core_n with rst_htx_n, since each pair acts on different directions, so
 each figure is that of its reset alone on its own direction. The run records
 the counting in full.
@@ -146,51 +149,61 @@ the counting in full.
      - After ``rst_hrx_n`` (``test=resets``)
      - After ``rst_core_n`` (``test=resets``)
      - Worst of the restart sweep (``test=restarts``)
+     - Restart in a 5% clk_hrx step (``test=restarts``, run l2)
    * - 0
      - 12.41 / 146.58
      - 12.41 / 146.58
      - 12.35 / 146.52
      - 12.45 / 146.63
+     - 12.67 / 146.85
    * - 1
      - 12.80 / 146.98
      - 12.74 / 146.92
      - 12.15 / 146.63
      - 11.85 / 146.03
+     - 12.49 / 146.67
    * - 2
      - 12.20 / 146.38
      - 13.14 / 147.32
      - 12.55 / 147.02
      - 12.19 / 146.36
+     - 13.25 / 147.42
    * - 3
      - 12.54 / 146.71
      - 12.48 / 146.66
      - 12.48 / 146.66
      - 12.58 / 146.76
+     - 11.79 / 145.97
    * - 4
      - 12.93 / 147.11
      - 13.17 / 147.11
      - 12.29 / 146.76
      - 11.98 / 146.16
+     - 11.68 / 145.86
    * - 5
      - 12.33 / 146.51
      - 13.27 / 147.45
      - 12.68 / 147.15
      - 12.32 / 146.50
+     - 13.33 / 147.50
    * - 6
      - 12.67 / 146.85
      - 12.61 / 146.79
      - 12.61 / 146.79
      - 11.72 / 145.89
+     - 13.21 / 147.39
    * - 7
      - 12.07 / 146.24
      - 13.01 / 147.18
      - 12.42 / 146.89
      - 12.11 / 146.29
+     - 12.75 / 146.93
    * - worst
      - 12.93 / 147.11
      - 13.27 / 147.45
      - 12.68 / 147.15
      - 12.58 / 146.76
+     - 13.33 / 147.50
 
 .. list-table:: Receive latency in clk_lrx cycles, beyond / including the branch delay
    :header-rows: 1
@@ -200,51 +213,61 @@ the counting in full.
      - After ``rst_lrx_n`` (``test=resets``)
      - After ``rst_htx_n`` (``test=resets``)
      - Worst of the restart sweep (``test=restarts``)
+     - Relock after a lock cut short (``test=restarts``, run l2)
    * - 0
      - 14.54 / 148.72
      - 14.77 / 148.83
      - 14.60 / 148.77
      - 16.84 / 151.02
+     - 14.83 / 148.41
    * - 1
      - 14.75 / 148.93
      - 15.11 / 149.11
      - 14.87 / 149.05
      - 16.69 / 150.86
+     - 15.10 / 148.63
    * - 2
      - 15.02 / 149.20
      - 15.14 / 149.32
      - 15.14 / 149.32
      - 16.96 / 151.14
+     - 14.31 / 147.90
    * - 3
      - 14.24 / 148.41
      - 14.59 / 148.59
      - 14.35 / 148.53
      - 16.17 / 150.35
+     - 14.58 / 148.11
    * - 4
      - 14.51 / 148.69
      - 14.57 / 148.74
      - 14.57 / 148.74
      - 16.46 / 150.63
+     - 14.80 / 148.39
    * - 5
      - 14.72 / 148.90
      - 14.84 / 149.02
      - 14.84 / 149.02
      - 16.85 / 151.02
+     - 15.07 / 148.66
    * - 6
      - 15.05 / 149.23
      - 15.11 / 149.29
      - 15.11 / 149.29
      - 16.93 / 151.11
+     - 14.28 / 147.87
    * - 7
      - 14.21 / 148.38
      - 14.56 / 148.56
      - 14.33 / 148.50
      - 16.68 / 150.86
+     - 14.56 / 148.14
    * - worst
      - 15.05 / 149.23
      - 15.14 / 149.32
      - 15.14 / 149.32
      - 16.96 / 151.14
+     - 15.10 / 148.66
 
 Registers
 ---------
