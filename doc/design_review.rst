@@ -9,7 +9,8 @@ was then revised (upright SRAMs beside each lane, line filler, restart trim),
 with S4 and S5 from that reading, and a reviewer who had no part in the
 revision reported F1 to F6. The records of the first whole sign-off of both
 levels (w6, w7) gave C1 to C4. The plan of ECO 1 had one review of its own,
-by a reviewer who had no part in the change, which gave E1 to E3. The table
+by a reviewer who had no part in the change, which gave E1 to E3. Directed
+tests of release 1.1 at the top's ports found L1 and L2 in the lane. The table
 keeps each finding, the fix now in the specification, and the test or run that
 covers it. A test marked "planned" is
 named here and has not run yet.
@@ -325,3 +326,26 @@ named here and has not run yet.
        0x018 for the response flops. Equivalence is the judge.
      - the equivalence checker and sign-off's equiv of the ECO netlist against
        the patched RTL; the bench's read of ``IDENT`` (e1, w9)
+   * - L1
+     - serious
+     - An ``RX_ENABLE`` clear 0 to 12 clk_lrx cycles after the third marker's
+       capture ends a receive lock at once. One or two of its words still
+       reach the RX FIFO, whose reader never reaches its start fill, and at
+       the next lock they reach ``htx`` ahead of its word 0, with no FIFO
+       error.
+     - The RX FIFO's write side flushes, without an error, once the lock is
+       low, 16 cycles have passed without a word, words are held and the read
+       pointer was never seen to move.
+     - bench run ``test=restarts``: a cut lock on every lane, 4 of 8 leaving
+       words in an unstarted FIFO, word 0 first after the relock (l2, w10)
+   * - L2
+     - minor
+     - A fill trim between the second and third marker moves the third marker
+       to schedule position 16, so its match falls in the idle cycle, which
+       takes no word. The stream then leaves one cycle late, with three idle
+       words.
+     - Such a lock takes effect one cycle later, in the cycle that takes
+       word 1.
+     - bench run ``test=restarts``: a restart in a 5% clk_hrx step on every
+       lane, 5 of 8 matched in the idle cycle, line word 0 in cycle r + 6
+       (l2, w10)

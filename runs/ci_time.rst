@@ -144,3 +144,10 @@ With the ECO's two steps (``eco1-function`` and, after it,
 clone of commit 1a15930, alone on the machine, passed all 17 steps in 819 s
 (13.7 minutes): top-function 818 s, lane-function 348 s, eco1-function 87 s,
 eco1-fourstate-top 7 s, the rest beside them.
+
+Without the ECO's steps and with the new restarts of run l2, a run of
+``.ci/run`` with an empty HOME on a clean clone of commit aa0ad31, beside the
+start of the release run of w10, passed 14 of its 15 steps in 1,215 s (20.3
+minutes), set by top-function (1,215 s). lane-function failed in 2 s, because
+a process of an earlier, stopped try in the same folder still wrote into its
+output folder; run again alone in that checkout it passed in 573 s.

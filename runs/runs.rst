@@ -357,3 +357,23 @@ func unless noted; a dash means the stage did not produce the figure.
      - 0 (router, deck)
      - 135,202 die
      - `w9 <w9_release_1_1.rst>`_
+   * - l2
+     - lane, top bench
+     - two lane faults of release 1.1 caught by new restarts in the top bench and repaired: a short receive lock's words at the next lock, and a transmit lock matched in the idle cycle; failing on 1.1's RTL, passing on the repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `l2 <l2_lane_repair.rst>`_
+   * - w10
+     - all
+     - release 1.2: make signoff from a clean checkout of fa8b825, both levels laid out again with the repaired lane and LOCK_LOST in the RTL; SIGNOFF PASS on ifec_lane and ifec_top, also with --release
+     - lane +31.2, top +81.9, flat +30.3
+     - 0
+     - lane +7.1, top +16.6, flat +7.7 at FF
+     - -
+     - 0 (router, deck)
+     - 135,202 die
+     - `w10 <w10_release_1_2.rst>`_
