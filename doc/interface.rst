@@ -2,7 +2,7 @@ emei-ifec interface
 ===================
 
 This is what is seen at the ports and registers of both levels in release
-1.1. The data format, the locks, the decoder and the reset rules are in the
+1.2. The data format, the locks, the decoder and the reset rules are in the
 specification.
 
 Top level ports

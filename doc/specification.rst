@@ -12,8 +12,7 @@ correct two-bit errors that a single-error code alone could not.
 
 The block is built in ASAP7. Setup is signed off at SS (0.63 V, 100 C) and hold
 at SS and FF, at 1.125 GHz on the core and line clocks. This describes release
-1.1, which is release 1.0 with ECO 1 of the register file (see `Changes from
-release 1.0`_).
+1.2 (see `Changes from earlier releases`_).
 
 Levels
 ------
