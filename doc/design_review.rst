@@ -278,8 +278,9 @@ named here and has not run yet.
        first cycle after each reset.
      - sign-off mutants at both levels with the default draw and one other
        seed (t1); with the default draw the top's own bench catches 100% and
-       95%, the lane's 86.7% and 90.0% (w8, and the same in w9 for both
-       tops). Top mutant 92 and lane mutant 19 are still misses. Lane mutant
+       95%, the lane's 86.7% and 90.0% (w8, the same in w9 for both tops
+       and in w10 for the repaired lane). Top mutant 92 and lane mutant 19
+       are still misses. Lane mutant
        22 is proved unable to reach an output (t2) and still counts in
        sign-off. The top's seed-7 draw catches 93.3% and 80% after new tests,
        with 30 a reachable miss (t3); the lane's seed-7 survivors 18 and 25

@@ -115,9 +115,9 @@ and low for capture. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
      - 245 to 490 (one of 245 per lane)
    * - 192 to 194
      - the top's own registers
-     - 510, 511, 511 (release 1.1: 510, 543, 511)
+     - 521, 521, 522
 
-The chains hold 91,620 flops in all (91,652 in release 1.1). The kit's scan flop has only an inverted
+The chains hold 91,700 flops in all. The kit's scan flop has only an inverted
 output, so a chain can invert its data; the scan shift simulation lists each
 chain's length and inversion, and checks every bit of a pattern through every
 chain (``make scan-shift``).
@@ -480,67 +480,62 @@ corner.
 Release 1.1
 -----------
 
-Release 1.1 is ECO 1 on release 1.0's routed top, built from commit cb438e1
-(run w9). It changes the register file alone:
+Release 1.1 (commit cb438e1, run w9) was ECO 1 on release 1.0's routed top.
+It added ``LOCK_LOST`` at 0x018 and raised ``IDENT`` to 0x1FEC0002, and kept
+every cell, port and pin of 1.0 in place; its scan chain 193 held 543 flops.
 
-* ``LOCK_LOST`` at 0x018 (W1C, reset 0): bit i of [7:0] is set when lane i's
-  synchronized TX lock falls, bit 8 + i when its RX lock falls, whatever the
-  cause; a write of 1 clears a bit where its byte strobe is set, and a fall in
-  the same cycle wins. 0x018 now answers OKAY where release 1.0 answered
-  SLVERR.
-* ``IDENT`` reads 0x1FEC0002 (release 1.0: 0x1FEC0001).
+Release 1.2
+-----------
 
-The interface describes the register and the requests that meet it. Nothing
-else changes for integration: the ports, their pins and order on the edges,
-the outline, the bump array, the clocks, resets, scan ports and modes, and the
-lanes are those of release 1.0, and every cell of 1.0 keeps its place (sign-off's
-frozen check: no port, pin, pin order, outline or placement change). The 32
-added flops join the register file's clk_cfg scan chain 193 (``scan_in[193]``
-to ``scan_out[193]``), which grows from 511 to 543 flops; the block has
-91,652 scan flops in all. A test program written for 1.0 must take the longer
-chain.
+Release 1.2 is built from commit fa8b825 (run w10). It repairs two faults of
+the lane, which the interface lists under its changes: words of a receive lock
+that ended before the RX FIFO's read side started no longer reach the host at
+the next lock, and a transmit lock matched in the read schedule's idle cycle
+sends its stream on the specified cycle. ``LOCK_LOST`` is now part of the RTL,
+and both levels were laid out again by the same flow, so the lane's and the
+top's netlists, SPEF, GDS and Liberty views all change. For integration:
 
-The views of release 1.1 are written by ``make eco1-views`` into
-``build/top/pnr/results/asap7/ifec_top/eco1/views`` with the same names and
-kinds as 1.0's, and their LEF and Liberty are committed in ``views/eco1/``. The
-LEF equals 1.0's apart from its header, since pins and outline did not move;
-the Liberty views differ from 1.0's at the register file's AXI ports, the
-resets and the scan outputs, with the new read path and clock loads, and at
-some line TX ports of lanes 0 to 2, whose nets the router rewired near the
-ECO's cells. Views QA holds every host and line port arc of the SS and FF views
-within 2% of a period of flat timing, as for 1.0.
-The ECO top's constraints take the lane arrival table that the release run
-measured, which differs from the committed one of 1.0's views by up to 2.1 ps.
+* The outline, the bump array, the ports and their pins and order on each
+  edge are those of releases 1.0 and 1.1. Both LEF views differ from 1.1's
+  only in the header line that names the DEF they came from.
+* The register map is that of release 1.1, and ``IDENT`` still reads
+  0x1FEC0002, so software cannot tell 1.2 from 1.1 by it.
+* The scan chains are stitched again: the top's three chains hold 521, 521
+  and 522 flops, and the block 91,700 flops in all. A test program must be
+  generated again from the new netlists.
+* The top's views carry the lane arrival table that the layout was built
+  with. The one measured on the routed lane and top differs from it by up to
+  16.3 ps (lane clk_lrx at SS), and the top's sign-off and flat timing judge
+  the port budgets with the measured one.
 
-The figures of the ECO top, with 1.0's from the same run:
+The main figures of run w10:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.0 top
-     - 1.1 top
+     - ifec_lane
+     - ifec_top
    * - Setup at SS, func / shift (TNS)
-     - +85.0 / +259.2 ps (0)
-     - +85.0 / +256.6 ps (0)
+     - +31.2 / +160.2 ps (0)
+     - +81.9 / +291.8 ps (0)
    * - Hold at FF, both modes
-     - +0.8 ps
-     - +9.3 ps
+     - +7.1 ps
+     - +16.6 ps
    * - Router violations / DRC markers beyond the stock classes
      - 0 / 0
      - 0 / 0
    * - Static IR drop, VDD / VSS
-     - 1.89% / 1.84%
-     - 1.89% / 1.84%
+     - 0.86% / 0.82%
+     - 1.88% / 1.83%
    * - Power at TT on the workload
-     - 561.4 mW
-     - 561.4 mW
-   * - clk_cfg skew and insertion at SS
-     - 45.9 ps, 391.8 ps
-     - 57.4 ps, 405.4 ps
-   * - Cells added / removed, resized, moved against 1.0
-     - -
-     - 164 / 0, 0, 0
+     - 30.4 mW
+     - 558.1 mW
+   * - Outline
+     - 234.792 x 49.680 um
+     - 309.960 x 436.192 um
 
-The SRAM clock offsets are unchanged (``doc/offset_table.csv``). The checksums
-of every view of both releases are in run records w8 and w9.
+The SRAM clock offsets are in ``doc/offset_table.csv`` (intended lead 90 ps at
+SS, extracted 90.7 to 93.0 ps, every pin within 3.0 ps). Flat timing across
+both levels reads +30.3 ps of setup at SS and +7.7 ps of hold at FF. The
+checksums of every view are in run record w10.
