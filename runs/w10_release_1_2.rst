@@ -78,8 +78,15 @@ the top's whole run and the top's after it::
     signoff run signoff/ifec_lane.toml --release -j 3 --out build/signoff/ifec_lane.release
     signoff run signoff/ifec_top.toml --release -j 10 --out build/signoff/ifec_top.release
 
-Both were still running when this record was written; their verdicts are
-added below once they end.
+Both passed::
+
+    SIGNOFF PASS ifec_lane: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS ifec_top: 31 passed; not applicable: lock, frozen, antenna
+
+The lane's took 112 minutes beside the top's whole run and release run, the
+top's 60 minutes. At the release bar, by the design's own bench alone, the
+lane's mutants were 86.7% of all and 90.0% of control (survivors 3, 16, 19,
+22, 92 and 106 of the lane's draw); the top's survivor was 92.
 
 View checksums (sha256, first 16 digits):
 

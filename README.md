@@ -22,8 +22,10 @@ the same outline with the same pins, and `LOCK_LOST`, which release 1.1 added
 by an ECO on 1.0's routed top, is now part of the RTL. One `make signoff`
 from a clean checkout of that commit, into an empty build folder, gave
 SIGNOFF PASS for `ifec_lane` (27 checks passed) and `ifec_top`
-(30), and passed every own check (runs/w10). Both levels are **signed
-off**; nothing is open in `signoff/pending`.
+(30), and passed every own check; `signoff run --release` then gave
+SIGNOFF PASS on both in the same checkout (lane 28 checks, top 31,
+runs/w10). Both levels are **signed off**; nothing is open in
+`signoff/pending`.
 
 Earlier releases: 1.0 is commit 0d6249c (runs/w8) and 1.1 is commit cb438e1
 (runs/w9), which applied ECO 1 to 1.0's rebuilt top. The ECO's patch, stage
