@@ -487,13 +487,10 @@ every cell, port and pin of 1.0 in place; its scan chain 193 held 543 flops.
 Release 1.2
 -----------
 
-Release 1.2 is built from commit fa8b825 (run w10). It repairs two faults of
-the lane, which the interface lists under its changes: words of a receive lock
-that ended before the RX FIFO's read side started no longer reach the host at
-the next lock, and a transmit lock matched in the read schedule's idle cycle
-sends its stream on the specified cycle. ``LOCK_LOST`` is now part of the RTL,
-and both levels were laid out again by the same flow, so the lane's and the
-top's netlists, SPEF, GDS and Liberty views all change. For integration:
+Release 1.2 is built from commit fa8b825 (run w10). Its changes at the data
+ports are listed in the interface description, under its changes from earlier
+releases. Both levels were laid out again by the same flow, so the lane's and
+the top's netlists, SPEF, GDS and Liberty views all change. For integration:
 
 * The outline, the bump array, the ports and their pins and order on each
   edge are those of releases 1.0 and 1.1. Both LEF views differ from 1.1's

@@ -403,13 +403,15 @@ lock are in the specification. A reset is held for at least 16 ns.
        after the bit is set
    * - ``RX_ENABLE`` bit i low
      - the RX bit falls, no new codeword is counted and the RX FIFO runs
-       dry, which sets the lane's RX underflow bit of ``FIFO_ERRORS`` if its
-       read side had started; words of a lock that ended before then are
+       dry, which sets the lane's RX underflow bit of ``FIFO_ERRORS`` once
+       the lock has written ``START_FILL`` (3) words into it, since they
+       start its read side even after the lock has ended; fewer words are
        flushed without an error and never reach ``htx<i>_data``
      - the receive search starts at offset 0 with the next word
 
 None of these sets a bit of ``FIFO_ERRORS`` except the RX underflow of a
-lane whose ``RX_ENABLE`` bit is cleared while its RX FIFO runs.
+lane whose ``RX_ENABLE`` bit is cleared once its lock has written
+``START_FILL`` words into the RX FIFO.
 
 FIFOs and markers at the ports
 ------------------------------
@@ -424,9 +426,13 @@ ports and in ``FIFO_ERRORS``:
 * The fill trim and the start fill keep the latency within the
   specification's limits after every start for every word launched once the
   clocks are back on their frequency lock, also after a start during a clock
-  step of a few percent and after a receive relock while clk_htx runs 3%
-  slow. A word launched during such a step can wait longer. Such starts raise
-  no FIFO error, so ``FIFO_ERRORS`` stays 0.
+  step of a few percent in which the writing clock runs fast or the reading
+  clock slow, and after a receive relock while clk_htx runs 3% slow. A word
+  launched during such a step can wait longer. Such starts raise no FIFO
+  error. A start while the writing clock runs slow, or the reading clock
+  fast, leaves fewer words, and the FIFO can underflow once more after the
+  step (on TX at the first marker match after the start, where the read
+  schedule is set again).
 * A received marker whose group has at most three wrong bits counts as a
   marker in every lock state, wherever the bits lie in the group, and one
   with four or more never does. The receive lock therefore comes at the third
@@ -478,9 +484,9 @@ Release 1.1 changed the register file. Address 0x018 was unmapped in release
 ``LOCK_LOST`` and answers OKAY to reads and writes. ``IDENT`` reads 0x1FEC0002
 instead of 0x1FEC0001.
 
-Release 1.2 changes two cases at the data ports. After a receive lock that
-ended before the RX FIFO's read side started, the next lock's first word at
-``htx<i>_data`` is its own host word 0; release 1.1 could send one or two
+Release 1.2 changes two cases at the data ports. After a receive lock whose
+words stayed below ``START_FILL`` in the RX FIFO, the next lock's first word
+at ``htx<i>_data`` is its own host word 0; release 1.1 could send one or two
 words of the ended lock ahead of it. A transmit lock whose match falls in the
 TX read schedule's idle cycle raises ``tx_lock`` a cycle later and sends its
 stream with two idle words, as every other lock does; release 1.1 sent three

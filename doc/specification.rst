@@ -440,24 +440,26 @@ While the TX FIFO is not running the transmit lock is dropped. While the RX
 FIFO is not running, ``htx_valid`` is low.
 
 Words that the deinterleaver still delivers after the receive lock falls are
-written as usual. If the read side has not started by then, those words would
-wait for the next lock and leave ahead of its word 0, so the write side
-flushes them: when the receive lock is low, 16 clk_lrx cycles have passed
-without an arriving word, the write side holds words, and it has not seen the
-read pointer move, it drops its ready flag for 16 cycles as after an error, but
-without toggling its error output. A fill of ``START_FILL`` words starts the
-read side and shows its pointer moving within about 11 clk_lrx cycles, so a
-lock that ends with the reader running still runs dry and underflows as
+written as usual. If they leave the fill below ``START_FILL`` and the read side
+has not started, they would wait for the next lock and leave ahead of its word
+0, so the write side flushes them: when the receive lock is low, 16 clk_lrx
+cycles have passed without an arriving word, the write side holds words, and
+it has not seen the read pointer move, it drops its ready flag for 16 cycles as
+after an error, but without toggling its error output. A fill of
+``START_FILL`` words starts the read side and shows its pointer moving within
+about 11 clk_lrx cycles, so a lock whose words reach ``START_FILL`` starts the
+read side, also after it has ended, and then runs dry and underflows as
 described above.
 
 Fill trim after a start
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A FIFO that starts while its clocks are off frequency, during a clock step for
-example, holds more words when the step ends than a start with locked clocks
-would leave, and with locked clocks it would keep them for good. Each FIFO
-therefore trims its fill in a fixed window after every start, whatever the
-lock state. A flush has already broken the stream, so a word dropped in the
+A FIFO that starts during a step in which its writing clock runs fast, or its
+reading clock slow, holds more words when the step ends than a start with
+locked clocks would leave, and with locked clocks it would keep them for good;
+a step the other way leaves fewer words and can cause one more underflow after
+it. Each FIFO therefore trims its fill in a fixed window after every start,
+whatever the lock state. A flush has already broken the stream, so a word dropped in the
 window costs nothing.
 
 The fill swings by a word or two over the 18-cycle schedule, so the trim judges
@@ -950,8 +952,8 @@ changes, the PRBS31 line filler and the fill trim after every FIFO start, whose
 reasons are recorded in runs/v1. The RTL is frozen again at commit df249a1,
 the last commit that changed ``rtl/`` before release 1.0. From the freeze on, an
 RTL change needs a reason from a report, a review or a failing test, and is
-recorded in the run records with that reason. ECO 1 changes the register file
-alone.
+recorded in the run records with that reason: ``LOCK_LOST`` in the register
+file (runs/e1) and the RX FIFO's flush and the transmit lock (runs/l2).
 
 The outline is fixed with the RTL. The lane's synthesized cell area of
 6,134 um2 at the starting utilization of 54% gives a core of 233.8 x 48.6 um
@@ -972,8 +974,7 @@ ECO 1 on the routed top
 -----------------------
 
 ``LOCK_LOST`` first came as ECO 1, a functional ECO on release 1.0's routed
-top that made release 1.1. Release 1.2 repairs the lane, so both levels are
-laid out again, and the register is now part of ``rtl/``. The ECO's patch,
+top that made release 1.1. The register is part of ``rtl/``. The ECO's patch,
 stage scripts and sign-off configuration (``eco/``, ``flow/top/eco1_*``,
 ``flow/top/config_eco1.mk``, ``tools/eco1.mk``,
 ``signoff/ifec_top_eco1.toml``) stay in the tree but are no longer part of
@@ -1050,15 +1051,8 @@ interface description.
 Changes from earlier releases
 -----------------------------
 
-Release 1.1 added the sticky lock-loss register ``LOCK_LOST`` at 0x018, where
-release 1.0 answered SLVERR, and raised the revision in ``IDENT`` from 1 to 2
-(0x1FEC0002). Its bits are set by falls of ``LOCK_STATUS`` as described under
-`Lock status and lock loss`_.
-
-Release 1.2 changes two units of the lane. The RX FIFO flushes the words of a
-receive lock that ended before its read side started (`Flush and reset of a
-FIFO`_), which release 1.1 handed to the host ahead of the next lock's word 0.
-A transmit lock whose match falls in the read schedule's idle cycle takes
-effect a cycle later (`Transmit lock`_), where release 1.1 sent that valid
-stream one cycle late, with three idle words. ``IDENT`` still reads
-0x1FEC0002. The ports, the register map and the outline are unchanged.
+What each release changed at the ports and in the register map is listed
+once, in the interface description, under its changes from earlier releases.
+Release 1.1 added the register ``LOCK_LOST`` (`Lock status and lock loss`_).
+Release 1.2 changed two units of the lane, the RX FIFO's flush (`Flush and
+reset of a FIFO`_) and the transmit lock (`Transmit lock`_).

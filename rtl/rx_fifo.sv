@@ -5,7 +5,7 @@
 // in the TX FIFO. The reader cannot go faster than every cycle, so the write side trims
 // the fill instead: once it sees the reader running after a flush, it drops the word after
 // each of its first RX_TRIM_SLOTS idle cycles when its fill has stayed above RX_TRIM_FILL
-// since the idle cycle before. Words of a receive lock that ended before the reader started
+// since the idle cycle before. Words of a receive lock that ended short of the start fill
 // are flushed on the write side, so they never lead the next lock's stream.
 module rx_fifo
   import ifec_pkg::*;

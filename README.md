@@ -12,17 +12,11 @@ holds the lanes, 48 interleaver SRAMs and an AXI4-Lite register file.
 
 <img src="doc/images/ifec_top_routed.png" width="300" alt="routed top: eight lanes stacked north to south, each between its TX SRAM group on the west and its RX SRAM group on the east">
 
-This is **release 1.2**, built from commit fa8b825. It repairs two faults of
-the lane that release 1.1 had: the RX FIFO now flushes the words of a receive
-lock that ended before its read side started, which 1.1 handed to the host
-ahead of the next lock's first word, and a transmit lock whose marker match
-falls in the read schedule's idle cycle now sends its stream on the specified
-cycle, where 1.1 sent it one cycle late. Both levels are laid out again, in
-the same outline with the same pins, and `LOCK_LOST`, which release 1.1 added
-by an ECO on 1.0's routed top, is now part of the RTL. One `make signoff`
-from a clean checkout of that commit, into an empty build folder, gave
-SIGNOFF PASS for `ifec_lane` (27 checks passed) and `ifec_top`
-(30), and passed every own check; `signoff run --release` then gave
+This is **release 1.2**, built from commit fa8b825. Its changes at the data
+ports are listed in the interface description, section "Changes from earlier
+releases". One `make signoff` from a clean checkout of that commit, into an
+empty build folder, gave SIGNOFF PASS for `ifec_lane` (27 checks passed) and
+`ifec_top` (30), and passed every own check; `signoff run --release` then gave
 SIGNOFF PASS on both in the same checkout (lane 28 checks, top 31,
 runs/w10). Both levels are **signed off**; nothing is open in
 `signoff/pending`.
